@@ -2,15 +2,29 @@ source flow/lib/load.tcl
 read_db $out/route.odb
 set block [ord::get_db_block]
 
-filler_placement [list FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R]
+# fill of each threshold voltage, since the placer fills a gap with the implant of the cells beside it
+set fillers {}
+foreach tag {R L SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${master}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db $out/final.odb.partial
 file rename -force $out/final.odb.partial $out/final.odb
 
 # physical-only cells stay out of the netlist; the routing blockages out of the DEF that is streamed
-write_verilog -remove_cells [find_physical_only_masters] $out/final.v
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/final.v
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }

@@ -28,6 +28,6 @@ done
 sed -e "s|<lef-files>.*</lef-files>|$lef_xml|" $platform/KLayout/asap7.lyt > "$out/klayout.lyt"
 
 GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$block -rd in_def="$out/final.def" -rd in_files="${gds[*]}" \
-  -rd seal_file="" -rd out_file="$out/final.gds.partial" -rd tech_file="$out/klayout.lyt" -rd layer_map="" \
+  -rd seal_file="" -rd out_file="$out/final.partial.gds" -rd tech_file="$out/klayout.lyt" -rd layer_map="" \
   -r $FLOW_HOME/util/def2stream.py
-mv "$out/final.gds.partial" "$out/final.gds"
+mv "$out/final.partial.gds" "$out/final.gds"

@@ -12,8 +12,9 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# the partition's vertical layers run near 80% of their tracks, so nothing is held back
-set_global_routing_layer_adjustment M2-$top_layer 0.0
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $out/route_congestion.rpt -verbose
 

@@ -59,6 +59,15 @@ foreach register [lsort -unique $registers] {
 }
 yosys cd ..
 
+# copies of one register that feed separate regions stay separate flops: as single-bit cells with keep,
+# the merge of equal cells leaves them alone
+foreach register $register_copies {
+  yosys cd $design
+  simplemap "c:\$driver\$[string map {[ \\[ ] \\]} $register]"
+  setattr -set keep 1 "w:#$register" %ci1 "w:#$register" %d
+  yosys cd ..
+}
+
 # generic synthesis, flat, no generic abc so that the mapper sees the whole cone
 synth -top $design -flatten -noabc -run :fine
 synth -top $design -flatten -noabc -run fine:check

@@ -176,7 +176,7 @@ if {$design eq "hpt_lane"} {
   }
 
   # the width that the vertical routing needs, the height from the cells
-  expect {abs([microns [$core dx]] - 97.2) < 0.01} [format "partition core %.2f um wide, not 97.2 um" [microns [$core dx]]]
+  expect {abs([microns [$core dx]] - 129.6) < 0.01} [format "partition core %.2f um wide, not 129.6 um" [microns [$core dx]]]
   
   # the pointer memory: R0 with its pins west, against the east edge, at mid height, its halo clear of cells
   foreach inst [$block getInsts] {

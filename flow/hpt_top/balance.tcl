@@ -53,16 +53,17 @@ proc branch_medians {means} {
   return $medians
 }
 
-# the branch root above a clock pin: the buffer right below the entry buffer
+# the region root above a clock pin
 proc clock_root {iterm} {
   set inst [$iterm getInst]
-  while 1 {
+  while {![string match clock_*_root [$inst getName]]} {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] getName] eq "clock_entry"} {
+    if {$driver eq "NULL"} {
       return [$inst getName]
     }
     set inst [$driver getInst]
   }
+  return [$inst getName]
 }
 
 set_propagated_clock [all_clocks]
@@ -74,8 +75,8 @@ proc delay_before {load x y} {
   incr delay
 }
 
-# first whole branches: delay buffers in front of each branch root until its median meets the latest branch,
-# in three rounds of about 26 ps a buffer, each correcting the one before
+# first whole branches: delay buffers in front of each region root, or of every partition pin, until its median
+# meets the latest branch, in three rounds of about 26 ps a buffer, each correcting the one before
 set step 26.0
 for {set round 0} {$round < 3} {incr round} {
   set medians [branch_medians [core_clock_groups]]
@@ -84,7 +85,15 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {branch median} $medians {
     set count [expr {int(round(($target - $median) / $step))}]
     if {$branch eq "partition"} {
-      set branch clock_partition_root
+      for {set lane 0} {$lane < 8} {incr lane} {
+        set pin [[$block findInst u_lane$lane] findITerm core_clk]
+        set x [[$pin getBBox] xMin]
+        set y [expr {[[[$pin getInst] getBBox] yMax] + 2 * $micron}]
+        for {set stage 0} {$stage < $count} {incr stage} {
+          delay_before $pin $x $y
+        }
+      }
+      continue
     }
     set root [$block findInst $branch]
     lassign [$root getLocation] x y

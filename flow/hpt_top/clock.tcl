@@ -44,90 +44,98 @@ set entry [clock_buffer clock_entry BUFx16f_ASAP7_75t_L $core_net [$core_net get
   [expr {double([$core yMax]) / $micron - 1.0}]]
 set core_net [output_net $entry]
 
-# core_clk sinks by region: the partitions, the south strip under them, the north channel over them,
-# and the bank region east of the row with the mapper pin registers
-set partition_pins {}
-set region_pins [dict create strip {} north {} bank {}]
-foreach iterm [$core_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  lassign [[$iterm getInst] getLocation] x y
-  if {[[[$iterm getInst] getMaster] getName] eq "hpt_lane"} {
-    lappend partition_pins $iterm
-  } elseif {$x >= $row_east * $micron} {
-    dict lappend region_pins bank $iterm
-  } elseif {$y < $row_bottom * $micron} {
-    dict lappend region_pins strip $iterm
-  } else {
-    dict lappend region_pins north $iterm
-  }
-}
-
-# partition trunk: a binary tree in the north channel, root over the row's middle, then one buffer for each half
-# and one for each pair, so that every partition pin sees the same depth and nearly the same wire
-proc partition_x {lane} {
-  set block [ord::get_db_block]
-  set pin [[$block findInst u_lane$lane] findITerm core_clk]
-  return [expr {double([[$pin getBBox] xMin]) / [$block getDbUnitsPerMicron]}]
-}
-proc pins_of {lanes} {
-  set pins {}
-  foreach lane $lanes {
-    lappend pins [[[ord::get_db_block] findInst u_lane$lane] findITerm core_clk]
-  }
-  return $pins
-}
-set trunk_root [clock_buffer clock_partition_root BUFx16f_ASAP7_75t_L $core_net $partition_pins \
-  [expr {([partition_x 3] + [partition_x 4]) / 2}] $north]
-foreach half {{0 1 2 3} {4 5 6 7}} {
-  set x [expr {([partition_x [lindex $half 1]] + [partition_x [lindex $half 2]]) / 2}]
-  set half_buffer [clock_buffer clock_partition_half[lindex $half 0] BUFx16f_ASAP7_75t_L [output_net $trunk_root] \
-    [pins_of $half] $x $north]
-  foreach pair [list [lrange $half 0 1] [lrange $half 2 3]] {
-    set x [expr {([partition_x [lindex $pair 0]] + [partition_x [lindex $pair 1]]) / 2}]
-    clock_buffer clock_partition_pair[lindex $pair 0] BUFx16f_ASAP7_75t_L [output_net $half_buffer] \
-      [pins_of $pair] $x $north
-  }
-}
-
-# a repeater every 50 um from the entry buffer to a region's root, along the given corners
-proc clock_feed {name net corners} {
+# a repeater every given distance from a net to the last of the given corners, where the returned net ends
+proc clock_feed {name net corners spacing} {
   set points [list [lindex $corners 0]]
   foreach corner [lrange $corners 1 end] {
     lassign [lindex $points end] x0 y0
     lassign $corner x1 y1
-    set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 50.0)))}]
+    set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)))}]
     for {set step 1} {$step <= $steps} {incr step} {
       lappend points [list [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
     }
   }
   set index 0
-  foreach point [lrange $points 0 end-1] {
+  foreach point [lrange $points 1 end-1] {
     set net [output_net [clock_buffer ${name}_feed$index BUFx16f_ASAP7_75t_L $net {} {*}$point]]
     incr index
   }
-  return [list $net [lindex $points end]]
+  return $net
 }
 
-# each region has a root of its own, from which the tree builder grows a compact tree. The south strip is fed
-# down the bank region's west side, since no buffer can stand on a partition. The tree builder is kept from
-# moving its buffers around the partitions and memories: it then strung the bank region's leaves from branch
-# points in the north channel, up to 330 um away; legalizing moves a buffer a few microns instead.
+proc partition_x {lane} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst u_lane$lane] findITerm core_clk]
+  return [expr {double([[$pin getBBox] xMin]) / [$block getDbUnitsPerMicron]}]
+}
+
+# partition trunk in the north channel: the root over the row's middle, a buffer for each half and one for each
+# pair of partitions over the gap between them, joined by repeaters every 100 um, so that every partition pin
+# sees the same depth and nearly the same wire
 set core_top [expr {double([$core yMax]) / $micron}]
 set core_east [expr {double([$core xMax]) / $micron}]
-set column [expr {$row_east + 4.0}]
-set bank_x [expr {($row_east + $core_east) / 2}]
-set bank_y [expr {($core_top + double([$core yMin]) / $micron) / 2}]
-set routes [dict create \
-  north [list [list $pin_x $north] [list [expr {$row_east / 2}] $north]] \
-  bank [list [list $pin_x $north] [list $bank_x $north] [list $bank_x $bank_y]] \
-  strip [list [list $pin_x $north] [list $column $north] [list $column $south] [list [expr {$row_east / 2}] $south]]]
+set row_middle [expr {([partition_x 3] + [partition_x 4]) / 2}]
+set root_net [clock_feed clock_trunk $core_net [list [list $pin_x $north] [list $row_middle $north]] 100.0]
+set trunk_root [clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $root_net {} $row_middle $north]
+set pair_nets {}
+foreach half {{0 1 2 3} {4 5 6 7}} {
+  set half_x [expr {([partition_x [lindex $half 1]] + [partition_x [lindex $half 2]]) / 2}]
+  set net [clock_feed clock_half[lindex $half 0] [output_net $trunk_root] [list [list $row_middle $north] [list $half_x $north]] 100.0]
+  set half_buffer [clock_buffer clock_half[lindex $half 0] BUFx16f_ASAP7_75t_L $net {} $half_x $north]
+  foreach pair [list [lrange $half 0 1] [lrange $half 2 3]] {
+    set pair_x [expr {([partition_x [lindex $pair 0]] + [partition_x [lindex $pair 1]]) / 2}]
+    set net [clock_feed clock_pair[lindex $pair 0] [output_net $half_buffer] [list [list $half_x $north] [list $pair_x $north]] 100.0]
+    set pair_buffer [clock_buffer clock_pair[lindex $pair 0] BUFx16f_ASAP7_75t_L $net {} $pair_x $north]
+    dict set pair_nets [lindex $pair 0] [list [output_net $pair_buffer] $pair_x]
+    foreach lane $pair {
+      set pin [[$block findInst u_lane$lane] findITerm core_clk]
+      $pin disconnect
+      $pin connect [output_net $pair_buffer]
+    }
+  }
+}
+
+# the top's own sinks in regions, each with a root of its own from which the tree builder grows a compact tree:
+# over and under each pair of partitions, fed from that pair's buffer, and the bank region east of the row with
+# the mapper pin registers, fed straight from the entry buffer, since its own tree is the deepest. The strip
+# roots stand under the gaps, through which their feed runs. The tree builder is kept from moving its buffers
+# around the partitions and memories: it then strung the bank region's leaves from branch points in the north
+# channel, up to 330 um away.
+set region_pins [dict create]
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isOutputSignal] || [string match clock_* [[$iterm getInst] getName]]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set x [expr {double($x) / $micron}]
+  if {$x >= $row_east} {
+    dict lappend region_pins bank $iterm
+    continue
+  }
+  set side [expr {$y < $row_bottom * $micron ? "strip" : "north"}]
+  set nearest ""
+  dict for {pair place} $pair_nets {
+    if {$nearest eq "" || abs($x - [lindex $place 1]) < abs($x - [lindex [dict get $pair_nets $nearest] 1])} {
+      set nearest $pair
+    }
+  }
+  dict lappend region_pins $side$nearest $iterm
+}
 set tree_nets {}
-dict for {region route} $routes {
-  lassign [clock_feed clock_$region $core_net [lrange $route 0 end-1]] feed point
-  set root [clock_buffer clock_${region}_root BUFx16f_ASAP7_75t_L $feed [dict get $region_pins $region] \
-    {*}[lindex $route end]]
+dict for {region pins} $region_pins {
+  if {$region eq "bank"} {
+    set bank_x [expr {($row_east + $core_east) / 2}]
+    set bank_y [expr {($core_top + double([$core yMin]) / $micron) / 2}]
+    set net [clock_feed clock_bank $core_net [list [list $pin_x $north] [list $bank_x $north] [list $bank_x $bank_y]] 100.0]
+    set point [list $bank_x $bank_y]
+  } else {
+    lassign [dict get $pair_nets [string trimleft $region northstrip]] net pair_x
+    set point [list $pair_x [expr {[string match strip* $region] ? $south : $north - 2.0}]]
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  set root [clock_buffer clock_${region}_root BUFx16f_ASAP7_75t_L $net $pins {*}$point]
   lappend tree_nets [[output_net $root] getName]
 }
 

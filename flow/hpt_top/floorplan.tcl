@@ -19,8 +19,8 @@ close $report
 set total_area [expr {$own_area + 8 * $lane_area}]
 
 # the outline meets the utilization target unless the bank region would then be narrower than it needs:
-# six memory columns, two logic columns between facing pins and logic at each side
-set bank_minimum [expr {6 * 16.72 + 3 * $macro_spacing + 2 * $logic_column + 2 * $bank_side}]
+# nine memory columns, four logic columns between facing pins and logic at each side
+set bank_minimum [expr {9 * 16.72 + 4 * $macro_spacing + 4 * $logic_column + 2 * $bank_side}]
 set lane_pitch [expr {0.432 * ceil(($lane_width + $partition_gap) / 0.432)}]
 set row_width [expr {7 * $lane_pitch + $lane_width}]
 set core_width [expr {0.432 * ceil(max($row_width + $bank_minimum, $total_area / $utilization / $core_height) / 0.432)}]

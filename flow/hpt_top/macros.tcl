@@ -28,8 +28,11 @@ proc place_column {names x orientation} {
   global core_margin core_height micron
   set block [ord::get_db_block]
   set height 0.0
+  set width 0.0
   foreach name $names {
-    set height [expr {$height + double([[[$block findInst $name] getMaster] getHeight]) / $micron}]
+    set master [[$block findInst $name] getMaster]
+    set height [expr {$height + double([$master getHeight]) / $micron}]
+    set width [expr {max($width, double([$master getWidth]) / $micron)}]
   }
   set y [snap [expr {$core_margin + ($core_height - $height) / 2}] 2.16]
   foreach name $names {
@@ -38,25 +41,36 @@ proc place_column {names x orientation} {
     $inst setPlacementStatus FIRM
     set y [expr {$y + double([[$inst getMaster] getHeight]) / $micron}]
   }
-  return [expr {double([[[$block findInst [lindex $names 0]] getMaster] getWidth]) / $micron}]
+  return $width
 }
 
-# the row is too low for two trace memories stacked, so each bank takes two columns back to back: its expected
-# trace over its counters, pins west, and its received trace over its path state, mirrored with pins east.
-# West to east: logic by the alignment control, then the banks with a logic column between facing pins,
-# then the ring node and output logic
+# the row is lower than two trace memories stacked, so each trace memory has a column of its own and each bank's
+# counters stand over its path state: three columns a bank. Columns alternate pins west (R0) and mirrored east (MY),
+# with a logic column after each mirrored one, so that pins face each other across it.
+# West to east: logic by the alignment control, the banks, then the ring node and output logic
 set traces [memories fakeram_256x128]
 set counters [memories fakeram_256x64]
 set states [memories fakeram7_256x32]
-set columns_width [expr {6 * 16.72 + 3 * $macro_spacing + 2 * $logic_column}]
+set columns {}
+foreach bank {0 1 2} {
+  lappend columns [list [lindex $traces [expr {2 * $bank}]]]
+  lappend columns [list [lindex $traces [expr {2 * $bank + 1}]]]
+  lappend columns [list [lindex $counters $bank] [lindex $states $bank]]
+}
+set columns_width [expr {9 * 16.72 + 4 * $macro_spacing + 4 * $logic_column}]
 set side [expr {($core_margin + $core_width - $bank_west - $columns_width) / 2}]
 if {$side < $bank_side - 0.01} {
   error "macros: the bank region leaves [format %.1f $side] um of logic on each side, less than a column"
 }
 set x [expr {$bank_west + $side}]
-foreach bank {0 1 2} {
-  set expected [lindex $traces [expr {2 * $bank}]]
-  set received [lindex $traces [expr {2 * $bank + 1}]]
-  set x [expr {$x + [place_column [list [lindex $counters $bank] $expected] $x R0] + $macro_spacing}]
-  set x [expr {$x + [place_column [list [lindex $states $bank] $received] $x MY] + $logic_column}]
+set orientation R0
+foreach column $columns {
+  set x [expr {$x + [place_column $column $x $orientation]}]
+  if {$orientation eq "R0"} {
+    set x [expr {$x + $macro_spacing}]
+    set orientation MY
+  } else {
+    set x [expr {$x + $logic_column}]
+    set orientation R0
+  }
 }

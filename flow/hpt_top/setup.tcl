@@ -4,6 +4,14 @@ set threads 8
 # synthesis: the partition is a hardened block, read from its RTL for its ports alone
 set synth_vt {LVT RVT SLVT}
 set synth_period 941
+# registers of equal value that feed separate regions stay separate flops: the core reset and the advance
+# go to each partition from a flop of its own, and the register bus to the partitions does not share its
+# flops with the monitor's write buffer, which stands in the bank region
+set register_copies {
+  u_reset_control.core_second_q u_alignment_pipeline.advance_q u_alignment_pipeline.restart_q
+  u_alignment_control.history_q u_register_fabric.reg_address_q u_register_fabric.reg_wdata_q
+  u_register_fabric.buffer_index_q u_register_fabric.buffer_wdata_q
+}
 set macros {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 set block_stubs {hpt_lane}
 set block_parameters {hpt_lane DESKEW_DEPTH}
@@ -25,6 +33,9 @@ set logic_column 10.8
 set bank_side 10.8
 set macro_spacing 1.08
 set top_layer M7
+
+# global routing: every track offered, since the top's detailed route kept to its guides
+set layer_adjustments {M2-M7 0.0}
 
 # scan: the top's own chains
 set scan_chains {ring_clk {192} core_clk {193 194 195 196 197 198 199 200 201 202 203}}
