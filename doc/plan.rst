@@ -709,39 +709,41 @@ Outline as built
 ----------------
 
 The partition did not route at the width that a 2:1 top allows.
-At 45.9 um by 234.6 um its global route needed 195% of the M3 tracks and
-117% of the M5 tracks, while M4 and M6 were below 40% (runs/, partition
-width record).
-The lane and output pins are on its south edge and the core-side pins on its
-north edge, and the per-channel registers fill its whole height, so most of
-its wiring runs vertically.
-A lower utilization only makes the partition taller.
-At 81.0 um the global route still left 37,173 overflows on M3 and M5.
-The partition is therefore 97.2 um wide, where the global route needs 71% of
-M3 and 54% of M5 and has no overflow.
+Its lane and output pins are on the south edge and its core-side pins on the
+north edge, and the per-channel registers fill its whole area, so most of its
+wiring runs vertically and the vertical demand grows with its height.
+A lower utilization only makes it taller.
+The global route holds back part of the M2, M3 and M4 tracks, which the
+detailed router loses to pin access and cut spacing (25%, 35% and 15%).
+At 97.2 um by 110.4 um the global route had no overflow with every track
+offered, but the detailed route stalled near 47,000 violations; with the
+tracks held back it left 61,191 overflows, and at 97.2 um by 135.5 um (44%)
+it left 92,878.
+At 129.6 um by 82.9 um it has no overflow and the detailed route ends with
+no violation (runs/, partition routing record).
 
-.. list-table:: Outline from the first synthesis
+.. list-table:: Outline from the first routed partition
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - size
    * - partition core
-     - 97.20 um by the height that 54% gives, 110.43 um
+     - 129.60 um by the height that 54% gives, 82.89 um
    * - partition row
-     - 8 partitions of 99.36 um with their margins and 7 gaps of 2.16 um,
-       about 810 um
+     - 8 partitions of 131.76 um with their margins and 7 gaps of 2.16 um,
+       about 1,071 um
    * - bank region
-     - 146.9 um, six memory columns of 16.72 um, two logic columns of
+     - 219.9 um, nine memory columns of 16.72 um, four logic columns of
        10.8 um between facing pins and logic at each side
    * - top core
-     - 956.9 um by 133.9 um, 7.15:1, at 45.0% of both levels
+     - 1,289.1 um by 105.8 um, 12.2:1, at 42.2% of both levels
 
 The top therefore misses the 2:1 outline and the 52% utilization, which
 stay listed in signoff/pending.
-The core is too low for two trace memories stacked, so each bank takes two
-columns back to back: its expected trace over its counters, and its received
-trace over its path state.
+The core is lower than one trace memory over another (84 um each), so every
+trace memory has a column of its own and each bank's counters stand over its
+path state, three columns a bank.
 The row keeps each partition above its lane's pins, and every other rule of
 this section holds.
 
@@ -829,23 +831,27 @@ SRAM clock pins are balanced with the flops.
 The top's tree is built in these steps.
 
 1. A BUFx16f at the pin drives every branch.
-2. The partition trunk is a binary tree in the north channel, with its root
-   over the middle of the row, one buffer for each half and one for each
-   pair of partitions.
-3. The top's own flops are split by region (north channel, bank region and
-   south strip), and each region gets a root of its own. A chain of
-   repeaters, one every 50 um, leads from the pin buffer to each root. The
-   south strip is reached down the bank region's west side, because no
-   buffer can stand on a partition. The tree builder grows a tree below each
-   root, without its obstruction handling, which strung the bank region's
-   leaves from branch points in the north channel.
+2. The partition trunk runs in the north channel from the pin buffer to a
+   root over the middle of the row, then to one buffer for each half and one
+   for each pair of partitions, over the gap between the pair. A BUFx16f
+   repeater stands every 100 um or less along it, so that every partition
+   pin sees the same depth and nearly the same wire.
+3. The top's own flops are split by region: over each pair of partitions in
+   the north channel, under each pair in the south strip, and the bank
+   region. Each region gets a root of its own. The roots over and under a
+   pair are fed from that pair's buffer, those in the strip through the gap
+   below it. The bank region's root is fed straight from the pin buffer,
+   with a repeater every 100 um, because its tree is the deepest. The tree
+   builder grows a tree below each root, without its obstruction handling,
+   which strung the bank region's leaves from branch points in the north
+   channel.
 4. Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
    input of the nearest leaf buffer, so that it is clocked with that leaf's
    flops.
 5. Delay buffers then align the branches: first each branch as a whole, in
-   front of its root, to the latest branch, then each leaf group to the same
-   target. A partition's flops count with the mean insertion delay that its
-   routed database reports.
+   front of its region root or of every partition pin, to the latest branch,
+   then each leaf group to the same target. A partition's flops count with
+   the mean insertion delay that its routed database reports.
 
 Inside the partition the tree builder grows the trees of ``core_clk`` from
 the north pin and of ``lane_clk`` from the south pin. The pointer SRAM's clock

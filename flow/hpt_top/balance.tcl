@@ -75,13 +75,16 @@ proc delay_before {load x y} {
   incr delay
 }
 
-# first whole branches: delay buffers in front of each region root, or of every partition pin, until its median
-# meets the latest branch, in three rounds of about 26 ps a buffer, each correcting the one before
+# first whole branches: delay buffers in front of each region root until its median meets the partitions' flops,
+# which are the latest, in three rounds of about 26 ps a buffer, each correcting the one before. The target is
+# taken once, so that a branch that overshoots in one round does not raise it for the others.
 set step 26.0
 for {set round 0} {$round < 3} {incr round} {
   set medians [branch_medians [core_clock_groups]]
-  set target [tcl::mathfunc::max {*}[dict values $medians]]
   puts "clock: branch medians $medians"
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $medians]]
+  }
   dict for {branch median} $medians {
     set count [expr {int(round(($target - $median) / $step))}]
     if {$branch eq "partition"} {

@@ -70,21 +70,22 @@ proc partition_x {lane} {
 }
 
 # partition trunk in the north channel: the root over the row's middle, a buffer for each half and one for each
-# pair of partitions over the gap between them, joined by repeaters every 100 um, so that every partition pin
-# sees the same depth and nearly the same wire
+# pair of partitions over the gap between them, joined by repeaters every 135 um or less, where a BUFx16f's
+# delay and that of its M5 wire are about equal at the slow corner, so that every partition pin sees the same
+# depth and nearly the same wire
 set core_top [expr {double([$core yMax]) / $micron}]
 set core_east [expr {double([$core xMax]) / $micron}]
 set row_middle [expr {([partition_x 3] + [partition_x 4]) / 2}]
-set root_net [clock_feed clock_trunk $core_net [list [list $pin_x $north] [list $row_middle $north]] 100.0]
+set root_net [clock_feed clock_trunk $core_net [list [list $pin_x $north] [list $row_middle $north]] 135.0]
 set trunk_root [clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $root_net {} $row_middle $north]
 set pair_nets {}
 foreach half {{0 1 2 3} {4 5 6 7}} {
   set half_x [expr {([partition_x [lindex $half 1]] + [partition_x [lindex $half 2]]) / 2}]
-  set net [clock_feed clock_half[lindex $half 0] [output_net $trunk_root] [list [list $row_middle $north] [list $half_x $north]] 100.0]
+  set net [clock_feed clock_half[lindex $half 0] [output_net $trunk_root] [list [list $row_middle $north] [list $half_x $north]] 135.0]
   set half_buffer [clock_buffer clock_half[lindex $half 0] BUFx16f_ASAP7_75t_L $net {} $half_x $north]
   foreach pair [list [lrange $half 0 1] [lrange $half 2 3]] {
     set pair_x [expr {([partition_x [lindex $pair 0]] + [partition_x [lindex $pair 1]]) / 2}]
-    set net [clock_feed clock_pair[lindex $pair 0] [output_net $half_buffer] [list [list $half_x $north] [list $pair_x $north]] 100.0]
+    set net [clock_feed clock_pair[lindex $pair 0] [output_net $half_buffer] [list [list $half_x $north] [list $pair_x $north]] 135.0]
     set pair_buffer [clock_buffer clock_pair[lindex $pair 0] BUFx16f_ASAP7_75t_L $net {} $pair_x $north]
     dict set pair_nets [lindex $pair 0] [list [output_net $pair_buffer] $pair_x]
     foreach lane $pair {
@@ -126,7 +127,7 @@ dict for {region pins} $region_pins {
   if {$region eq "bank"} {
     set bank_x [expr {($row_east + $core_east) / 2}]
     set bank_y [expr {($core_top + double([$core yMin]) / $micron) / 2}]
-    set net [clock_feed clock_bank $core_net [list [list $pin_x $north] [list $bank_x $north] [list $bank_x $bank_y]] 100.0]
+    set net [clock_feed clock_bank $core_net [list [list $pin_x $north] [list $bank_x $north] [list $bank_x $bank_y]] 135.0]
     set point [list $bank_x $bank_y]
   } else {
     lassign [dict get $pair_nets [string trimleft $region northstrip]] net pair_x
@@ -140,14 +141,15 @@ dict for {region pins} $region_pins {
 }
 
 set ring_net [[[$block findBTerm ring_clk] getNet] getName]
+# leaf clusters of at most 40 um: a leaf whose flops spread over 160 um of the north channel came 60 ps late
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -no_obstruction_aware -clk_nets [concat $tree_nets $ring_net]
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -no_obstruction_aware -clk_nets [concat $tree_nets $ring_net]
 
 # repeaters on clock wires longer than 100 um, which the tree leaves where a leaf stands far from its branch
 repair_clock_nets -max_wire_length 100
 
-# each memory clock pin gets a buffer of its own at the pin, fed from the input of the nearest leaf buffer,
-# so that it is clocked with the flops of that leaf without loading them
+# each memory clock pin gets a buffer of its own at the pin, fed from the input of the nearest leaf buffer
+# that no clock gate stands in front of, so that it is clocked with the flops of that leaf without loading them
 set memory 0
 foreach {iterm clock} $detached {
   set pin [$iterm getBBox]
@@ -156,7 +158,8 @@ foreach {iterm clock} $detached {
   set nearest ""
   set distance 1e18
   foreach buffer [$block getInsts] {
-    if {![string match clkbuf_leaf* [$buffer getName]] || [clock_source [$buffer findITerm A]] ne $clock} {
+    if {![string match clkbuf_leaf* [$buffer getName]] || [clock_source [$buffer findITerm A]] ne $clock ||
+        [clock_gated [$buffer findITerm A]]} {
       continue
     }
     lassign [$buffer getLocation] buffer_x buffer_y

@@ -18,7 +18,27 @@ proc detach_memory_clocks {masters} {
   return $detached
 }
 
-# each detached pin takes the output of the nearest leaf buffer of its clock
+# whether a clock pin's path back to its port passes a clock gate
+proc clock_gated {iterm} {
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    return [clock_gated [$inst findITerm A]]
+  }
+  return 0
+}
+
+# each detached pin takes the output of the nearest buffer of its clock that no clock gate stands in front of:
+# the memory is written and read in every cycle, and a gated leaf once clocked it only at B3 positions
 proc attach_memory_clocks {detached} {
   set block [ord::get_db_block]
   foreach {iterm clock} $detached {
@@ -35,7 +55,7 @@ proc attach_memory_clocks {detached} {
       }
       lassign [$buffer getLocation] buffer_x buffer_y
       set here [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-      if {$here < $distance && [clock_source [$buffer findITerm A]] eq $clock} {
+      if {$here < $distance && [clock_source [$buffer findITerm A]] eq $clock && ![clock_gated [$buffer findITerm A]]} {
         set nearest $output
         set distance $here
       }
