@@ -68,9 +68,11 @@ foreach register $register_copies {
   yosys cd ..
 }
 
-# generic synthesis, flat, no generic abc so that the mapper sees the whole cone
-synth -top $design -flatten -noabc -run :fine
-synth -top $design -flatten -noabc -run fine:check
+# generic synthesis, flat, no generic abc so that the mapper sees the whole cone. No flop is moved into a
+# table's read port, which renamed the row register of the SPE marker's position table and left it unmatched
+# against the RTL
+synth -top $design -flatten -noabc -nordff -run :fine
+synth -top $design -flatten -noabc -nordff -run fine:check
 chformal -remove
 opt_clean -purge
 yosys rename -wire t:*DFF*
