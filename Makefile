@@ -16,7 +16,7 @@ include flow/checks.mk
 .PHONY: all synth floorplan place abstract \
 	synth-hpt_lane floorplan-hpt_lane place-hpt_lane cts-hpt_lane abstract-hpt_lane \
 	synth-hpt_top floorplan-hpt_top place-hpt_top power-sources \
-	cts-hpt_lane route-hpt_lane final-hpt_lane cts-hpt_top route-hpt_top final-hpt_top final \
+	cts-hpt_lane route-hpt_lane eco-hpt_lane final-hpt_lane cts-hpt_top route-hpt_top eco-hpt_top final-hpt_top final \
 	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views clean-flow FORCE
 
 all: place
@@ -77,7 +77,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
 	BLOCK=hpt_top OUT=$(TOP) $(OPENROAD) flow/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; false)
 
 $(TOP)/placed.hash: $(TOP)/floorplan.odb FORCE
-	@flow/stamp.sh $@ $< $(LANE)/hpt_lane_slow.lib $(LANE)/hpt_lane_fast.lib flow/place.tcl flow/scan_stitch.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
+	@flow/stamp.sh $@ $< $(LANE)/hpt_lane_slow.lib $(LANE)/hpt_lane_fast.lib flow/place.tcl flow/scan_stitch.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl flow/hpt_top/placement.tcl constraints/hpt_top_func.sdc
 
 $(TOP)/placed.odb: $(TOP)/placed.hash
 	BLOCK=hpt_top OUT=$(TOP) $(OPENROAD) flow/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; false)
@@ -111,7 +111,14 @@ build/$(1)/route.hash: build/$(1)/global_route.odb FORCE
 build/$(1)/route.odb: build/$(1)/route.hash
 	BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/route.tcl > build/$(1)/route.log 2>&1 || (tail -20 build/$(1)/route.log; false)
 
-build/$(1)/final.hash: build/$(1)/route.odb FORCE
+# the last repairs on the routed database, with its extracted parasitics, and only the touched nets routed again
+build/$(1)/eco.hash: build/$(1)/route.odb FORCE
+	@flow/stamp.sh $$@ $$< flow/eco.tcl $(FLOW_LIB) flow/$(1)/setup.tcl constraints/$(1)_func.sdc
+
+build/$(1)/eco.odb: build/$(1)/eco.hash
+	BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/eco.tcl > build/$(1)/eco.log 2>&1 || (tail -20 build/$(1)/eco.log; false)
+
+build/$(1)/final.hash: build/$(1)/eco.odb FORCE
 	@flow/stamp.sh $$@ $$< flow/finish.tcl flow/gds.sh $(FLOW_LIB) flow/$(1)/setup.tcl constraints/$(1)_func.sdc
 
 build/$(1)/final.odb: build/$(1)/final.hash
@@ -120,6 +127,7 @@ build/$(1)/final.odb: build/$(1)/final.hash
 
 cts-$(1): build/$(1)/cts.odb
 route-$(1): build/$(1)/route.odb
+eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.odb
 endef
 
@@ -130,13 +138,12 @@ $(eval $(call backend,hpt_lane))
 $(eval $(call backend,hpt_top))
 build/hpt_top/final.hash: build/hpt_lane/final.odb
 
-# layout pictures, drawn by klayout from the placed DEF
-build/flow/hpt_lane.png: SIZE := -rd width=300 -rd height=1500
-build/flow/hpt_top.png: SIZE := -rd width=1600 -rd height=800
-build/flow/%.png: build/%/placed.odb flow/picture.tcl flow/picture.py
+# layout pictures, drawn by klayout from the final GDS
+build/flow/hpt_lane.png: SIZE := -rd width=800 -rd height=530
+build/flow/hpt_top.png: SIZE := -rd width=1600 -rd height=140
+build/flow/%.png: build/%/final.odb flow/picture.py
 	mkdir -p build/flow
-	BLOCK=$* OUT=build/$* CORNER=slow $(OPENROAD) flow/picture.tcl > build/$*/picture.log 2>&1
-	klayout -zz -r flow/picture.py -rd design=build/$*/placed.def -rd lefs=build/$*/picture_lefs.txt -rd picture=$@ $(SIZE)
+	klayout -zz -r flow/picture.py -rd design=build/$*/final.gds -rd picture=$@ $(SIZE)
 
 pictures: build/flow/hpt_lane.png build/flow/hpt_top.png
 

@@ -8,6 +8,8 @@ Rows R1 to R9 come from the first reading of the plan and rows S1 to S6 from
 a second one.
 Rows T1 and T2 come from the first layout runs and the four-state netlist
 simulation, and change the plan.
+Rows U1 to U6 come from a reading of the plan after the partition became
+129.6 um wide, with the figures of the first runs on that outline.
 Runs named ``test=...`` are runs of the top-level testbench.
 
 .. list-table::
@@ -153,13 +155,14 @@ Runs named ``test=...`` are runs of the top-level testbench.
        partition's global route needed 195% of its M3 tracks and 117% of its
        M5 tracks, with M4 and M6 below 40%.
      - serious
-     - At 81.0 um the route still left 37,173 overflows. The partition is
-       97.2 um wide, where it routes with none at 71% of M3. The top's
-       outline becomes 7.15:1, a listed miss of the 2:1 target.
-       The bank region takes each bank in two columns, since the lower row
-       cannot stack two trace memories.
-     - partition width record in runs/, global route of every layout run,
-       CI floorplan script
+     - At 81.0 um the route still left 37,173 overflows, and at 97.2 um,
+       with no overflow, the detailed route stalled near 47,000 violations.
+       The partition is 129.6 um wide by 82.9 um, where it routes with no
+       violation. The top's outline becomes 12.2:1, a listed miss of the 2:1
+       target. Each trace memory takes a column of its own, since the lower
+       row cannot stack two.
+     - partition width and partition routing records in runs/, every layout
+       run, CI floorplan script
    * - T2
      - The core-side state of the elastic buffer's reset handshake had no
        reset. Started unknown, it fed back through the synchronizers and
@@ -170,3 +173,57 @@ Runs named ``test=...`` are runs of the top-level testbench.
        lane side stops writing for the whole reset and the pointers are
        cleared as the reset ends.
      - four-state simulation of both levels, ``test=reset``
+   * - U1
+     - The ``core_clk`` pin is 579 um from partition 0's clock pin. At about
+       50 ps for a BUFx16f and 100 um of M5 at the slow corner, the trunk put
+       the partition pins near 400 ps, and with the partition's own 188 to
+       243 ps its flops at 602 to 657 ps, over the 595 ps limit. The bank
+       region, fed from the last pair's buffer, came latest and the branch
+       alignment raised every other branch to it.
+     - serious
+     - The bank region fed straight from the pin buffer and branches
+       aligned to a target taken once. Repeaters every 135 um instead of
+       100 um made each stage 87 to 102 ps, so the 100 um spacing stays. If the trunk cannot reach the
+       far partitions sooner, 595 ps cannot be met in a 1,289 um row, and the
+       miss stays listed.
+     - the top's clock-tree runs, the project's clock-tree script
+   * - U2
+     - The alignment matches group means, while the partition alone spans
+       55 ps and the top's groups spanned 78 ps, so the leaves across both
+       levels exceed 100 ps of skew.
+     - serious
+     - Leaf clusters of at most 40 um at the top; the remaining skew is a
+       listed miss with its figure.
+     - the project's clock-tree script
+   * - U3
+     - The register bus ran from the register fabric at the east end to
+       partition 0, about 1,000 um, in one cycle: 805 ps from the launching
+       clock, -115 ps of setup after the tree. Synthesis had also merged the
+       bus with the monitor's equal write buffer.
+     - serious
+     - The bus flops are kept apart from the write buffer and stand in the
+       middle of the north channel while the rest is placed, so that each
+       hop spans about half the row. A register stage in the middle would
+       need a change of the register handshake.
+     - the top's timing at each stage, sign-off's slack check
+   * - U4
+     - A VDD strap of the top falls 0.09 um inside a trace memory's edge at
+       x = 1,098.79 um, and its M4 to M5 vias over that memory are missing.
+     - minor
+     - The memory keeps its other straps; the static IR analysis judges the
+       grid as built.
+     - sign-off's grid and IR checks
+   * - U5
+     - The plan placed the pointer SRAM in the partition's middle, while it
+       stands at mid height against the east edge.
+     - minor
+     - The plan states the built position.
+     - CI floorplan script
+   * - U6
+     - The top's utilization counted each partition by its placed area
+       rather than its synthesized area, and the power-grid section counted
+       192,000 of 203,000 instances in the partitions, against about 39,000
+       in each of eight.
+     - minor
+     - Both figures are taken from the runs and named with them.
+     - the runs table

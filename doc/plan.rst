@@ -764,8 +764,8 @@ Regions
   along it on horizontal layers, and the lane buses cross it on vertical
   layers.
 - Each partition keeps its lane domain and elastic buffer compact at its
-  south end, around its lane clock pin. Its SRAM sits in its middle, with
-  the pins facing the pointer logic.
+  south end, around its lane clock pin. Its SRAM stands at mid height
+  against the east edge, with the pins facing the pointer logic.
 - The bank region east of the partitions holds the monitor macros and the
   monitor logic in columns between macros that are mirrored to face it. The
   alignment control sits on its west side next to partition 7, the ring node
@@ -913,7 +913,8 @@ The static IR drop of 3% per rail is shared out as 1.0% in the partition and
      - full workload power of the partition, logic and SRAM
      - top
 
-The partitions hold about 192,000 of the 203,000 instances, so their load is
+The partitions hold about 94% of the instances (eight times 39,100 after
+the clock tree, against about 21,000 of the top's own), so their load is
 applied at their M6 to M7 connections in the top's analysis, and the M7
 straps are sized for it.
 

@@ -1,12 +1,7 @@
 import pya
 
-options = pya.LoadLayoutOptions()
-with open(lefs) as listing:
-    options.lefdef_config.lef_files = [line.strip() for line in listing if line.strip()]
-options.lefdef_config.read_lef_with_def = False
-
 layout = pya.Layout()
-layout.read(design, options)
+layout.read(design)
 
 view = pya.LayoutView()
 view.show_layout(layout, False)

@@ -12,7 +12,15 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
+# a block's own placement rules may stand cells in place first, held while the others are placed around them
+set preplaced {}
+if {[file exists flow/$design/placement.tcl]} {
+  source flow/$design/placement.tcl
+}
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $preplaced {
+  $inst setPlacementStatus PLACED
+}
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement

@@ -74,12 +74,6 @@ stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan, and the chains are stitched after global placement"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["lane_rst_n"]
-reason = "in shift the chains run through the synchronizer flops' scan inputs, so nothing is resolved there"
-
-[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["lane_rst_n"]

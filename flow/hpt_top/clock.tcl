@@ -70,22 +70,22 @@ proc partition_x {lane} {
 }
 
 # partition trunk in the north channel: the root over the row's middle, a buffer for each half and one for each
-# pair of partitions over the gap between them, joined by repeaters every 135 um or less, where a BUFx16f's
-# delay and that of its M5 wire are about equal at the slow corner, so that every partition pin sees the same
-# depth and nearly the same wire
+# pair of partitions over the gap between them, joined by repeaters every 100 um or less, so that every
+# partition pin sees the same depth and nearly the same wire. A stage took about 50 ps at the slow corner;
+# at 135 um it took 87 to 102 ps
 set core_top [expr {double([$core yMax]) / $micron}]
 set core_east [expr {double([$core xMax]) / $micron}]
 set row_middle [expr {([partition_x 3] + [partition_x 4]) / 2}]
-set root_net [clock_feed clock_trunk $core_net [list [list $pin_x $north] [list $row_middle $north]] 135.0]
+set root_net [clock_feed clock_trunk $core_net [list [list $pin_x $north] [list $row_middle $north]] 100.0]
 set trunk_root [clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $root_net {} $row_middle $north]
 set pair_nets {}
 foreach half {{0 1 2 3} {4 5 6 7}} {
   set half_x [expr {([partition_x [lindex $half 1]] + [partition_x [lindex $half 2]]) / 2}]
-  set net [clock_feed clock_half[lindex $half 0] [output_net $trunk_root] [list [list $row_middle $north] [list $half_x $north]] 135.0]
+  set net [clock_feed clock_half[lindex $half 0] [output_net $trunk_root] [list [list $row_middle $north] [list $half_x $north]] 100.0]
   set half_buffer [clock_buffer clock_half[lindex $half 0] BUFx16f_ASAP7_75t_L $net {} $half_x $north]
   foreach pair [list [lrange $half 0 1] [lrange $half 2 3]] {
     set pair_x [expr {([partition_x [lindex $pair 0]] + [partition_x [lindex $pair 1]]) / 2}]
-    set net [clock_feed clock_pair[lindex $pair 0] [output_net $half_buffer] [list [list $half_x $north] [list $pair_x $north]] 135.0]
+    set net [clock_feed clock_pair[lindex $pair 0] [output_net $half_buffer] [list [list $half_x $north] [list $pair_x $north]] 100.0]
     set pair_buffer [clock_buffer clock_pair[lindex $pair 0] BUFx16f_ASAP7_75t_L $net {} $pair_x $north]
     dict set pair_nets [lindex $pair 0] [list [output_net $pair_buffer] $pair_x]
     foreach lane $pair {
@@ -127,7 +127,7 @@ dict for {region pins} $region_pins {
   if {$region eq "bank"} {
     set bank_x [expr {($row_east + $core_east) / 2}]
     set bank_y [expr {($core_top + double([$core yMin]) / $micron) / 2}]
-    set net [clock_feed clock_bank $core_net [list [list $pin_x $north] [list $bank_x $north] [list $bank_x $bank_y]] 135.0]
+    set net [clock_feed clock_bank $core_net [list [list $pin_x $north] [list $bank_x $north] [list $bank_x $bank_y]] 100.0]
     set point [list $bank_x $bank_y]
   } else {
     lassign [dict get $pair_nets [string trimleft $region northstrip]] net pair_x

@@ -75,22 +75,3 @@ foreach column $columns {
   }
 }
 
-# the register bus flops, out to the partitions and back, stand halfway along the row in the north channel.
-# Left to the placer they sat by the register fabric at the east end, and the bus to partition 0 took
-# 805 ps of the 941 ps cycle over about 1,000 um
-set middle [expr {$core_margin + $row_width / 2}]
-set region [odb::dbRegion_create $block register_bus]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($middle - 30.0) * $micron)}] [expr {round(($y + $lane_height) * $micron)}] \
-  [expr {round(($middle + 30.0) * $micron)}] [expr {round(($core_margin + $core_height) * $micron)}]
-set group [odb::dbGroup_create $region register_bus]
-set members 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match {u_register_fabric.reg_*} $name] || [string match {u_register_fabric.ready_q*} $name] ||
-      [string match {u_register_fabric.rdata_q*} $name]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "macros: $members register bus flops in the middle of the north channel"

@@ -1,0 +1,102 @@
+source flow/lib/load.tcl
+read_db $out/route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# the extracted parasitics read into each corner, as sign-off does: extraction alone annotates the first
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/route.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/route.spef
+}
+
+# every instance as routed, to find what the repairs add, resize or move
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# clock buffers whose sinks see too slow an edge go one size up: sign-off holds clock pins to 60 ps at the
+# typical corner, which is about 75 ps at the slow one
+set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set upsized {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock && direction == input"] {
+  if {[get_property $pin slew_max_rise] < 75.0} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set index [lsearch $sizes [[$inst getMaster] getName]]
+  if {$index < 0 || $index == [llength $sizes] - 1 || [$inst getName] in $upsized} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+  lappend upsized [$inst getName]
+}
+puts "eco: [llength $upsized] clock buffers one size up"
+
+# slew, capacitance and fanout, then hold with a small margin, since the extraction here is sign-off's, then setup
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 5 -max_passes 200
+repair_timing -setup -max_passes 200
+detailed_placement
+check_placement -verbose
+
+# the global routes of every net whose pins were added, resized or moved are made again; then every wire is
+# taken up and the detailed router starts from the guides. Taking up only the touched nets' wires left the
+# router with 658,081 violations at half its first pass.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+puts "eco: [dict size $touched] nets with changed pins"
+global_route -end_incremental -allow_congestion
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 1} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $out/eco_antennas.rpt
+
+global_connect
+write_db $out/eco.odb.partial
+file rename -force $out/eco.odb.partial $out/eco.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/lib/reports.tcl
+report_stage eco
