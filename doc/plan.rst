@@ -737,7 +737,7 @@ no violation (runs/, partition routing record).
      - 219.9 um, nine memory columns of 16.72 um, four logic columns of
        10.8 um between facing pins and logic at each side
    * - top core
-     - 1,289.1 um by 105.8 um, 12.2:1, at 42.2% of both levels
+     - 1,289.1 um by 105.8 um, 12.2:1, at 42.3% of both levels
 
 The top therefore misses the 2:1 outline and the 52% utilization, which
 stay listed in signoff/pending.

@@ -94,5 +94,5 @@ Consequence for the top
 
 The partition is 131.76 um by 85.05 um with its margins. The row of eight
 is 1,071 um long and too low for two trace memories stacked, so the top is
-1,289.1 um by 105.8 um (12.2:1) at 42.2% of both levels. Both the 2:1 outline
+1,289.1 um by 105.8 um (12.2:1) at 42.3% of both levels. Both the 2:1 outline
 and the 52% utilization stay missed.

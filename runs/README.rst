@@ -109,6 +109,61 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 22 after 15 passes, then stopped
      - 18,397 placed, 22,196 at global route
      - 44.8% of both levels
+   * - partition 97.2 um by 110.4 um, tracks held back (trial)
+     - ece1eb1
+     - hpt_lane
+     - global route
+     - met after the tree
+     - met
+     - repaired at the tree
+     - 61,191
+     -
+     - 38,752 after the tree
+     - 54%
+   * - partition 97.2 um by 135.5 um at 44% (trial)
+     - ece1eb1
+     - hpt_lane
+     - global route
+     - met after the tree
+     - met
+     - repaired at the tree
+     - 92,878
+     -
+     - after the tree
+     - 44%
+   * - partition 129.6 um by 82.9 um
+     - ece1eb1
+     - hpt_lane
+     - detailed route, GDS
+     - -23 ps at global route, met after extraction
+     - met
+     - -43 ps at FF in sign-off
+     - 0 (43 with M5 held back)
+     - 0 after 21 minutes
+     - 39,102
+     - 54.3%
+   * - partition, ungated memory clock, ``-nordff``, ECO stage
+     - 907e09e
+     - hpt_lane
+     - GDS and whole sign-off
+     - -56 ps at global route, +11 ps in sign-off
+     - met
+     - -11.9 ps at FF, 19 endpoints
+     - 0
+     - 0 after the ECO's reroute
+     - 41,088 synthesized, 39,741 final
+     - 54.7%
+   * - top on the routed partition
+     - 4e6fe57
+     - hpt_top
+     - GDS and whole sign-off
+     - met at global route, -47 ps in sign-off
+     - met
+     - -5.2 ps at FF, -47 ps in shift
+     - 0
+     - 3 after the ECO's reroute
+     - 16,516 synthesized, 21,954 final
+     - 42.3% of both levels
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -127,3 +182,7 @@ Records of the runs that decided something:
   vertical routing.
 - ``2026-12-24-first-layout.rst``: clock trees of both levels, the partition's
   global route and the top's detailed route.
+- ``2026-12-24-partition-routing.rst``: the partition made 129.6 um wide, and
+  what its first sign-off run found.
+- ``2026-12-24-signoff-runs.rst``: the first whole sign-off runs of both
+  levels.

@@ -14,3 +14,18 @@ hpt_lane,setup_slack_ns,0.011014
 hpt_lane,synth_cells,41088
 hpt_lane,timed_endpoints,27112
 hpt_lane,wire_length_um,381662
+hpt_top,bench_cycles,38905
+hpt_top,bench_line_gbps,39.816
+hpt_top,cell_area_um2,3059.2
+hpt_top,core_area_um2,136437
+hpt_top,die_area_um2,142482
+hpt_top,excepted_endpoints,188
+hpt_top,exceptions,28
+hpt_top,hold_slack_ns,-0.046879
+hpt_top,max_delays_ns,0.6
+hpt_top,period_ns,0.941
+hpt_top,power_mw,181.359
+hpt_top,setup_slack_ns,-0.047026
+hpt_top,synth_cells,16516
+hpt_top,timed_endpoints,17406
+hpt_top,wire_length_um,529446

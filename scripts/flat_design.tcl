@@ -6,7 +6,7 @@ suppress_msg 1212
 
 foreach level {LANE TOP} {
   if {![info exists ::env($level)]} {
-    error "flat design: set $level to the level's sign-off folder (layout/final.v, parasitics/CORNER.spef)"
+    error "flat design: set $level to the level's sign-off folder (layout/final.v, parasitics/SS.spef and FF.spef)"
   }
 }
 set lane_folder $::env(LANE)
@@ -67,14 +67,16 @@ if {$structure_only} {
 } elseif {$without_parasitics} {
   puts "flat design: NO PARASITICS, wire loads are absent and nothing here is a sign-off figure"
 } else {
-  foreach spef [list $lane_folder/parasitics/$corner.spef $top_folder/parasitics/$corner.spef] {
+  # sign-off names its extractions after the library corners
+  set extraction [dict get {slow SS typical TT fast FF} $corner]
+  foreach spef [list $lane_folder/parasitics/$extraction.spef $top_folder/parasitics/$extraction.spef] {
     if {![file exists $spef]} {
       error "flat design: no parasitics $spef"
     }
   }
-  read_spef $top_folder/parasitics/$corner.spef
+  read_spef $top_folder/parasitics/$extraction.spef
   foreach instance $lanes {
-    read_spef -path $instance $lane_folder/parasitics/$corner.spef
+    read_spef -path $instance $lane_folder/parasitics/$extraction.spef
   }
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation \

@@ -50,12 +50,6 @@ stage = "layout"
 reason = "the top's own scan flops replace the plain ones at the floorplan, its chains are stitched after global placement, and the partitions' chains are brought out to their ports"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "ring_rst_n"]
-reason = "in shift the chains run through the synchronizer flops' scan inputs, so nothing is resolved there"
-
-[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "ring_rst_n"]
