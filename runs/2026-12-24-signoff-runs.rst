@@ -148,5 +148,9 @@ The project's own checks on the two sign-off folders:
 Flat timing and sign-off's top-level timing disagree on the alignment status
 path by about 270 ps: sign-off times the partition by its Liberty view, the
 flat run by its own netlist and extraction. The cause was not found in this
-session. The scan shift and four-state simulations were not run on the
-routed databases.
+session.
+
+On the final databases the scan shift simulation passes at both levels (24
+chains of the partition, and 204 chains with 56,935 flops across the top and
+its partitions), and the four-state simulation passes at both levels, with
+the partition's 9 and the top's 77 control outputs known after reset.

@@ -55,8 +55,8 @@ the top. Figures that rest on the typical-only SRAM views are estimates.
 | throughput (`bench_line_gbps`) | at least 39.8 Gb/s | 39.816 | 39.816 | `test=workload` |
 | coverage, lines / branches | 90% | 99.5% / 96.7% | 99.1% / 97.3% | CI |
 | mutants, all / control | 26 of 30, 14 of 20 | 23, 12 (missed) | 26, 15 | `runs/2026-12-24-mutants.rst` |
-| scan chains | at most 400 flops, shift simulation | 24 chains, pass (placed database) | 204 chains, pass (placed database) | `scripts/scan_shift.sh` |
-| four-state reset | no unknown control output | pass (placed database) | pass (placed database) | `scripts/four_state.sh` |
+| scan chains | at most 400 flops, shift simulation | 24 chains, pass on the final database | 204 chains (56,935 flops), pass on the final databases | `scripts/scan_shift.sh` |
+| four-state reset | no unknown control output | 9 outputs, pass on the final database | 77 outputs, pass on the final databases | `scripts/four_state.sh` |
 | static IR drop | 1.0% / 2.0% of the 3% | 0.97% VDD, 0.69% VSS | 1.84% VDD, 1.85% VSS | sign-off `ir` |
 | power, workload | | 14.1 mW | 181.4 mW | sign-off `power` |
 
@@ -101,5 +101,3 @@ Every item below is also a row of `signoff/pending`, with its figure.
 - The partition has 37 slew misses and hold misses of up to 12 ps at FF, and
   its own mutation draw catches 23 of 30 and 12 of 20.
 - The partition synthesizes to 41,089 cells, not the planned 24,000.
-- The scan shift and four-state simulations have run on the placed
-  databases only.
