@@ -154,3 +154,9 @@ On the final databases the scan shift simulation passes at both levels (24
 chains of the partition, and 204 chains with 56,935 flops across the top and
 its partitions), and the four-state simulation passes at both levels, with
 the partition's 9 and the top's 77 control outputs known after reset.
+
+The floorplan script on the final databases passes the partition (54.7%,
+SLVT 0.3%, pins, memory) and fails the top three times: both levels fill
+44.9% of its core against 52%, the outline is 12.18:1, and each bank's
+path-state memory, half as wide as the counters above it, leaves a plain
+channel of 19.29 um against 12 um.

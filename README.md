@@ -44,7 +44,7 @@ the top. Figures that rest on the typical-only SRAM views are estimates.
 | gate-level benches | all pass | 18 of 18 | 18 of 18 | sign-off `gatesim` |
 | cells, synthesized | plan 24,000 a partition, 11,000 top own; ceiling 48,000 / 22,000 | 41,089 (5,031 um2) | 16,536 own | `build/<level>/synth_stat.rpt` |
 | cells, final | | 39,741 | 21,954 own | ECO stage reports |
-| utilization | 54% partition, 52% top | 54.7% | 42.3% of both levels (missed) | floorplan and ECO reports |
+| utilization | 54% partition, 52% top | 54.7% | 44.9% of both levels in the final layout, 42.3% at the floorplan (missed) | `scripts/check_floorplan.tcl` |
 | top outline | about 2:1 | 129.6 by 82.9 um core | 1,289.1 by 105.8 um, 12.2:1 (missed) | `runs/2026-12-24-partition-routing.rst` |
 | SLVT share | at most 25% of instances | 0.3% | 8.2% of its own | ECO stage reports |
 | core_clk insertion and skew, both levels | 595 ps, 100 ps | 161 to 257 ps inside | 586 to 776 ps, 189.6 ps of skew (missed) | `scripts/clock_tree.tcl` |
@@ -101,3 +101,5 @@ Every item below is also a row of `signoff/pending`, with its figure.
 - The partition has 37 slew misses and hold misses of up to 12 ps at FF, and
   its own mutation draw catches 23 of 30 and 12 of 20.
 - The partition synthesizes to 41,089 cells, not the planned 24,000.
+- Each bank's path-state memory leaves a plain channel of 19.29 um beside it,
+  against 12 um.
