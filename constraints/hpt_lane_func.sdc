@@ -34,9 +34,14 @@ set_input_delay {*}$lane_arrival -max 1550 [get_ports lane_data*]
 set_input_delay {*}$lane_arrival -min 1450 [get_ports lane_data*]
 
 # north edge: one top register stage in the north channel each way, which keeps 350 ps of the period
-set north_inputs [get_ports {core_rst_n align_advance align_restart ev_ready reg_valid reg_write reg_address* reg_wdata*}]
+set north_inputs [get_ports {align_advance align_restart ev_ready reg_valid reg_write reg_address* reg_wdata*}]
 set_input_delay {*}$core_arrival -max 350 $north_inputs
 set_input_delay {*}$core_arrival -min 0 $north_inputs
+
+# the core reset comes from a top register of its own beside the pin, through one inverter. It feeds the enable
+# of every clock gate, which is checked at the gate's clock pin, about 170 ps ahead of the registers' mean
+set_input_delay {*}$core_arrival -max 250 [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
 
 set north_outputs [get_ports {align_level* align_held align_fault ev_valid ev_type* ev_channel* ev_data* reg_ready reg_rdata*}]
 set_output_delay {*}$core_arrival -max 350 $north_outputs

@@ -1085,6 +1085,13 @@ The ring has 3.2 ns in and out.
 In ``shift`` the scan ports have 4 ns of the 10 ns period on each side.
 Ports are driven by ``BUFx4_ASAP7_75t_R``, and outputs carry 5 fF.
 The partition's port budgets follow from the top's.
+Its core inputs and outputs keep 350 ps of the period for one top register
+stage in the central channel.
+``core_rst_n`` has 250 ps, because it comes from a top register of its own
+beside the pin through one inverter.
+Inside the partition it reaches the enable of every clock gate, which is
+checked at the gate's clock pin, about 170 ps ahead of the registers' mean
+arrival.
 
 SLVT cells are at most 25% of the instances, counted by the project's
 script.

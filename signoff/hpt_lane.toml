@@ -44,10 +44,15 @@ modes = ["func"]
 input_ns = [1.45, 1.55]
 
 [[timing.port]]
-name = ["core_rst_n", "align_*", "ev_*", "reg_*"]
+name = ["align_*", "ev_*", "reg_*"]
 modes = ["func"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["core_rst_n"]        # from a top register beside the pin, through one inverter
+modes = ["func"]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["out_*"]
