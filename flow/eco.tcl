@@ -53,10 +53,11 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock && direction =
 }
 puts "eco: [llength $upsized] clock buffers and gates one size up"
 
-# slew, capacitance and fanout, then hold with a small margin, since the extraction here is sign-off's, then setup
+# slew, capacitance and fanout, then hold, then setup. The hold margin covers the reroute after the repairs:
+# 5 ps left a scan path 1.3 ps short at the fast corner
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 5 -max_passes 200
+repair_timing -hold -hold_margin 10 -max_passes 200
 repair_timing -setup -max_passes 200
 
 # hold in scan shift too: the lane inputs and scan paths see other budgets there. Both static controls stay free,
@@ -64,7 +65,7 @@ repair_timing -setup -max_passes 200
 read_sdc [string map {_func.sdc _shift.sdc} $sdc_func]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 5 -max_passes 200
+repair_timing -hold -hold_margin 10 -max_passes 200
 read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
