@@ -34,8 +34,12 @@ set logic_column 10.8
 set macro_spacing 1.08
 set top_layer M7
 
-# global routing: every track offered, since the top's detailed route kept to its guides
-set layer_adjustments {M2-M7 0.0}
+# global routing: the partition's reductions on M2 to M4, where the detailed router loses tracks to pin access.
+# With every track offered, the guides filled 95% of M3 and M5 across the bank region's logic columns, and the
+# detailed router's markers stood there; held back, the columns' vertical buses rise over the memories to M5
+# and M7
+set layer_adjustments {M2 0.25 M3 0.35 M4 0.15 M5 0.1 M6 0.0 M7 0.0}
+set legalize_reach {120 120}
 
 # scan: the top's own chains
 set scan_chains {ring_clk {192} core_clk {193 194 195 196 197 198 199 200 201 202 203}}
