@@ -76,7 +76,68 @@ the reroute, so both of its hold repairs (functional and shift) now keep
      - 436
    * - setup after the reroute, func SS
      - -57.8 ps
-     - see the next build's record
+     - -61.6 ps
    * - timing views
      - not written
      - written
+
+Sign-off of the rebuilt partition
+---------------------------------
+
+The partition was built again from synthesis on the flow of commit 762cc6b
+(detailed route 0 violations, ECO reroute 0 violations) and given a whole
+sign-off run (sign-off skew 90.0 ps, mean ``core_clk`` arrival 303.6 ps,
+clock slew 27.5 ps, static drop 0.89% on VDD)::
+
+    SIGNOFF FAIL hpt_lane (not signed off): 26 passed; failed: clocks, record; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The passing checks include ``drc``, ``lvs``, ``equiv``, ``electrical``,
+``ir``, ``bench``, ``gatesim`` and ``mutants``.
+``record`` fails because the recorded setup slack is that of the second
+two-row build (``setup_slack_ns: -0.061592, recorded as -0.020384``); the
+figures were not recorded again. The other two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+   * - ``clocks``
+     - ``port_skew/func/SS/core_clk: 0.049889 ns (at most 0.04705)``, 84 of
+       989 port registers more than 5% of the period from the mean of
+       303.6 ps, the earliest ``u_b3_monitor.g_channel[51].complete_q`` at
+       253.8 ps
+   * - ``slack``
+     - setup -61.6 ps at SS in ``func`` on 37 of 14,178 endpoints, the
+       worst the overhead holding unit's snapshot registers
+       (``snapshot_data_q[9]``); hold is met, worst +7.4 ps at FF; ``shift``
+       is met
+
+The failing path starts at ``u_overhead_holding.scan_channel_q[1]``, whose
+output selects the snapshot of one channel out of 96 through a buffer tree.
+After the detailed route its last buffer, a BUFx10, drove 119 loads with a
+139.8 ps edge, and the path missed by 63.4 ps.
+The ECO stage's slew repair split that net, and its setup repair then timed
+the new nets on their global routes and ended at +0.6 ps.
+Once the nets were routed again the path missed by 61.6 ps, the same as
+before.
+
+Three changes to the ECO stage were tried and taken back:
+
+- a setup repair ahead of the slew repair, inside the incremental router:
+  ``RSZ-0074 Failed to build tree from global routes for pin
+  'u_overhead_holding.scan_channel_q[1]$_SDFF_PN0_/QN' ... found route to
+  1 pins, expected 2``, also with ``-skip_buffering``;
+- the same repair outside the incremental router: a crash in
+  ``grt::GRouteDbCbk::instItermsDirty`` under ``dbInst::swapMaster``;
+- a second ECO round on the first round's database: the same ``RSZ-0074``
+  on the same net.
+
+The select tree is the cause, and its repair belongs ahead of the detailed
+route, where the tree stage and the placement set it up. This was not run in
+the time of this build.
+The port skew of this build's tree (49.9 ps) is wider than that of the
+second two-row build, whose sign-off passed the same check.
+The tree stage was not changed between them, and the constraints differ only
+in the core reset's budget, which the placement's timing repair reads; what
+moved the port registers' clocks was not found.
