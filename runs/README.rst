@@ -219,6 +219,50 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - not run
      - 26,758 placed
      - 53.7%
+   * - two-row build, second partition
+     - 939a93a
+     - hpt_lane
+     - GDS and whole sign-off
+     - -20.0 ps after the ECO stage, -20.4 ps in sign-off
+     - met
+     - met, +4.4 ps at FF
+     - 0
+     - 0, and 0 after the ECO's reroute
+     - 28,242 synthesized, 33,384 final
+     - 53.6%
+   * - two-row top, second build
+     - 9e813ff
+     - hpt_top
+     - detailed route (stopped)
+     - -16.0 ps / -79.1 ps at global route
+     - met
+     - met at global route
+     - 0
+     - 6,194 after seven passes
+     - 16,536 synthesized
+     - 52.2% of both levels
+   * - partition rebuilt from synthesis
+     - 762cc6b
+     - hpt_lane
+     - GDS and whole sign-off
+     - -63.4 ps after the detailed route, -61.6 ps in sign-off
+     - met
+     - met, +7.4 ps at FF
+     - 0
+     - 0, and 0 after the ECO's reroute
+     - 28,243 synthesized, 33,479 final
+     - 53.7%
+   * - top with layer reductions, five repair orders
+     - 762cc6b and later
+     - hpt_top
+     - global route (stopped)
+     - +10.4 ps after the repair
+     - met
+     - -22.6 ps to -75.7 ps at FF after the repair
+     - 0 before the repairs, 5,054 to 5,291 after
+     - not run
+     - 16,536 synthesized, 1,066 slew repair buffers
+     - 52.2% of both levels
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -245,3 +289,9 @@ Records of the runs that decided something:
   register bands and inferred clock gates, for the two-row top.
 - ``2026-12-24-flat-timing-gap.rst``: the partition's views written without
   its wires, and the flat script's port budgets.
+- ``2026-12-24-two-row-build.rst``: both levels on the two-row floorplan, and
+  where the top's detailed route left its markers.
+- ``2026-12-24-top-logic-columns.rst``: the top's guides in the bank logic
+  columns, the layer reductions, and the repair orders at global route.
+- ``2026-12-24-partition-clock-trim.rst``: the clock trim in the ECO stage,
+  the core reset's budget, and the rebuilt partition's sign-off.

@@ -35,41 +35,46 @@ at the north end and the output stage (green) along the mapper pins.
 86.4 um by 103.14 um with every pin on the edge that faces the top's central
 channel, and the top puts the eight partitions in two rows of four with the
 bank region east, 454.0 um by 221.7 um (2.05:1) at 52.2% of both levels. The
-partition has had a whole `signoff run`: 27 checks pass, setup is open by
-20 ps on one endpoint, and the record check failed on the first floorplan's
-figures, which `--record` then renewed from this build. The top is placed, its clock tree built and its
-global route has no overflow, but its detailed route did not converge in the
-time of this build, so the top has no GDS and no sign-off run on this
-floorplan (`runs/2026-12-24-two-row-build.rst`). The RTL is frozen at commit
-559074f. Every miss stands in `signoff/pending`.
+partition was built again from synthesis on the flow of commit 762cc6b and
+had a whole `signoff run`: 26 checks pass, setup misses by 61.6 ps on the
+overhead holding unit's snapshot registers, the port registers' clock skew
+misses by 2.8 ps, and the record check fails on the changed setup figure
+(`runs/2026-12-24-partition-clock-trim.rst`). The top is
+placed and its clock tree built on the partition's tree views, but its
+global route stage does not complete with its repairs: the slew repair puts
+601 of its 1,066 buffers over partitions and memories, legalization moves
+them up to 105 um, and the hold repair stops at the bank memories' inputs
+(`runs/2026-12-24-top-logic-columns.rst`). The top has no detailed route,
+GDS or sign-off run on this floorplan. The RTL is frozen at commit 559074f.
+Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
-Partition figures from its whole sign-off run on the flow of commit 95e48ba
-(the partition database built at 939a93a), at the slow corner (SS 0.63 V
+Partition figures from its whole sign-off run on the flow of commit 762cc6b
+(the partition rebuilt from synthesis), at the slow corner (SS 0.63 V
 100 C) with 5% OCV and the specification's uncertainties. Top figures from
 the two-row build of commit 9e813ff where stated. Figures that rest on the
 typical-only SRAM views are estimates.
 
 | target | limit | hpt_lane | hpt_top | source |
 |---|---|---|---|---|
-| setup, every clock and mode | 0 ps | -20.4 ps func SS, one endpoint (`core_rst_n` to a clock gate's enable); met at TT, FF and in shift | -16.0 ps at global route | sign-off `slack`; `global_route.rpt` |
-| hold, every clock and mode | 0 ps at SS, TT and FF | met, worst +4.4 ps at FF | not run on this floorplan | sign-off `slack` |
-| slew, capacitance | 320 ps | met (worst 318 ps) | not run | sign-off `electrical` |
-| clock slew | 60 ps at TT | met (25 ps) | not run | sign-off `clocks` |
+| setup, every clock and mode | 0 ps | -61.6 ps func SS on 37 endpoints (the overhead holding unit's channel select); met at TT, FF and in shift | -16.0 ps at global route | sign-off `slack`; `global_route.rpt` |
+| hold, every clock and mode | 0 ps at SS, TT and FF | met, worst +7.4 ps at FF | not run on this floorplan | sign-off `slack` |
+| slew, capacitance | 320 ps | met (worst 313 ps) | not run | sign-off `electrical` |
+| clock slew | 60 ps at TT | met (27.5 ps) | not run | sign-off `clocks` |
 | global route | no overflow | 0 | 0 | route logs |
 | detailed route | no violations | 0, and 0 after the ECO reroute | not converged: 26,912 after the first pass, 6,194 after the seventh, when it was stopped | route logs |
 | DRC, LVS | clean | pass | not run | sign-off `drc`, `lvs` |
 | gate-level benches | all pass | 18 of 18 | not run | sign-off `gatesim` |
 | equivalence, RTL comparison | proved | pass, pass | not run | sign-off `equiv`, `rtl` |
-| cells, synthesized | plan 24,000 a partition, 11,000 top own | 28,242 (with 701 inferred clock gates) | 16,536 own | sign-off `size` |
-| utilization | 54% partition, 52% top | 53.6% placed | 52.2% of both levels placed | `scripts/check_floorplan.tcl` |
+| cells, synthesized | plan 24,000 a partition, 11,000 top own | 28,242 (with 701 inferred clock gates), 33,478 placed | 16,536 own | sign-off `size` |
+| utilization | 54% partition, 52% top | 53.7% placed | 52.2% of both levels placed | `scripts/check_floorplan.tcl` |
 | outline | top about 2:1 | 86.4 by 103.14 um core | 454.0 by 221.7 um core, 2.05:1 | `scripts/check_floorplan.tcl` |
 | die area | 11,300 um2, 120,000 um2 | 9,325 um2 | 103,580 um2 (458.35 by 225.99 um) | sign-off `goals`; floorplan |
 | SLVT share | at most 25% | 0.4% | 0.7% of both levels placed | `scripts/check_floorplan.tcl` |
-| core_clk insertion and skew | 595 ps, 100 ps across both levels | 279 to 359 ps inside (sign-off: 67 ps of skew) | partition pins 240.8 ps, own registers 545.6 to 590.2 ps after the tree, so 520 to 600 ps in all (placement estimate) | sign-off `clocks`; `clock_latency.rpt` |
-| lane clock insertion and skew | 350 ps, 80 ps | 124 to 155 ps inside | 90 to 115 ps to the partition pins | same |
-| static IR drop | 1.0% / 2.0% of the 3% | 0.56% VDD, 0.44% VSS | not run | sign-off `ir` |
+| core_clk insertion and skew | 595 ps, 100 ps across both levels | mean 303.6 ps inside, 90.0 ps of skew; port registers 49.9 ps from the mean against 47.05 ps | partition pins 240.8 ps, own registers 545.6 to 590.2 ps after the tree, so 520 to 600 ps in all (placement estimate) | sign-off `clocks`; `clock_latency.rpt` |
+| lane clock insertion and skew | 350 ps, 80 ps | mean 137.5 ps inside | 90 to 115 ps to the partition pins | same |
+| static IR drop | 1.0% / 2.0% of the 3% | 0.89% VDD, 0.37% VSS | not run | sign-off `ir` |
 | power, workload | | 16.2 mW | not run | sign-off `power` |
 | throughput (`bench_line_gbps`) | at least 39.8 Gb/s | 39.816 | 39.816 | `test=workload` |
 | coverage, lines / branches | 90% | 99.5% / 96.7% | 99.1% / 97.3% | sign-off `coverage`, CI |
@@ -106,22 +111,23 @@ partition is routed.
 
 Every item below is also a row of `signoff/pending`, with its figure.
 
-- The top's detailed route does not converge on the two-row floorplan. After
-  two passes about 12,000 of 13,156 markers stood in the bank region's logic
-  columns between facing memory pins; widening those columns and a keep-out
-  along the memory pins did not change the count of the first passes, and
-  the second build's route stood at 6,194 after seven passes when it was
-  stopped. Its markers stand in the same columns (13,695 of 15,044), where
-  the path monitor's cells are packed against the memory pins, so the next
-  attempt is a lower placement density there (`runs/2026-12-24-two-row-build.rst`). Everything that needs the routed
-  top is therefore open: its sign-off run, the hierarchy's clock tree, flat
-  timing, the Gray-bus and latency scripts, and the hand-off views of the top.
-- The partition misses setup by 20 ps on one path, `core_rst_n` to the
-  enable of the B3 unit's coverage clock gate, whose clock arrives at 126 ps against a mean of 299 ps at the registers.
-- `core_clk` inside the partition spreads 67 ps (sign-off) to 80 ps (279 to
-  359 ps at the final database) against a 60 ps share, and with the top's
-  240.8 ps to the partition pins the latest register is at about 600 ps
-  against 595 ps.
-- The partition's views were written without its wires until this build
-  (`runs/2026-12-24-flat-timing-gap.rst`); flat timing is to be run again
-  on the routed two-row top.
+- The top's global route stage does not complete with its repairs on the
+  two-row floorplan. The slew repair buffers long wires at their Steiner
+  points, and 601 of its 1,066 buffers stand over a partition or a memory,
+  where no row is; legalized up to 105 um away, they turn their wires back
+  and crowd M6 over the bank 0 memory column (5,054 overflows after a second
+  route). The hold repair then stops at the bank memories' data inputs
+  (-75.7 ps at FF, `RSZ-0064`). Earlier, with every track offered, the
+  detailed route did not converge in the bank region's logic columns
+  (`runs/2026-12-24-two-row-build.rst`, `runs/2026-12-24-top-logic-columns.rst`).
+  Everything that needs the routed top is therefore open: its sign-off run,
+  the hierarchy's clock tree, flat timing, the Gray-bus and latency scripts,
+  and the hand-off views of the top.
+- The partition misses setup by 61.6 ps on the overhead holding unit's
+  snapshot registers, behind the 96-way channel select of
+  `scan_channel_q[1]`, whose buffer tree the ECO stage cannot repair on the
+  routed database (`RSZ-0074`).
+- The partition's port registers take `core_clk` up to 49.9 ps from their
+  mean, against 5% of the period (47.05 ps), and its registers spread 96 ps
+  at the tree (275.7 to 372.1 ps) against a 60 ps share. A clock trim in the
+  ECO stage was tried and dropped (`runs/2026-12-24-partition-clock-trim.rst`).
