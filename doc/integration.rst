@@ -771,6 +771,14 @@ floorplan (for example 41,088 cells synthesized and 14.122 mW), so eight of
 them differ from this run.
 The top's sign-off has not been run on this floorplan.
 
+The partition was later built again from synthesis on the flow of commit
+762cc6b, which gives the core reset its own 250 ps budget.
+Its whole sign-off run passed 26 checks and failed three: setup by 61.6 ps
+on 37 endpoints behind the overhead holding unit's channel select, the port
+registers' clock skew (49.9 ps against 47.05 ps), and the recorded figures.
+The figures in these notes are still those of the earlier run named above,
+because the rebuilt partition misses by more than that run did.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 42 36
