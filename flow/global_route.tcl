@@ -18,31 +18,34 @@ foreach {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $out/route_congestion.rpt -verbose
 
-# timing repair on global-route parasitics at the top. The partition is left as its tree's repair left it:
-# repair_design on its global routes ran 40 minutes without finishing a pass
+# timing repair on global-route parasitics at the top, keeping the routes in step with each move. The partition
+# is left as its tree's repair left it: repair_design on its global routes ran 40 minutes without finishing a pass
 estimate_parasitics -global_routing
 if {$design eq "hpt_top"} {
-  # slew to 85% of the 320 ps limit before the detailed route, since detailed wires come out longer than their
-  # global routes: the first floorplan's sign-off found 47 pins up to 445 ps after a repair to the limit itself.
-  # This repair runs outside the incremental router, whose legalization after each move reaches 27 um: a buffer
-  # on a wire over the south row's lower half is 60 um from the output strip and 100 um from the central channel
-  repair_design -slew_margin 15 -cap_margin 10
-  detailed_placement -max_displacement $legalize_reach
-  global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $out/route_congestion_repair.rpt
-  estimate_parasitics -global_routing
+  # the incremental router takes -allow_congestion on its own call. Without it, any overflow after a move starts
+  # rip-up rounds that end in a full legalization at the default reach of 27 um, which fails on buffers that the
+  # repair puts on wires over a partition
+  global_route -start_incremental -allow_congestion
 
-  # setup and hold on the routes of the repaired nets, kept in step with each move
-  global_route -start_incremental
+  # slew to 85% of the 320 ps limit before the detailed route, since detailed wires come out longer than their
+  # global routes: the first floorplan's sign-off found 47 pins up to 445 ps after a repair to the limit itself
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -hold -hold_margin 10 -max_passes 200
+
+  # a buffer over the south row's lower half is 60 um from the output strip and 100 um from the central channel.
+  # The antennas are repaired in the same incremental session: once one ends with congestion, the next finds no
+  # routes (GRT-0045)
+  detailed_placement -max_displacement $legalize_reach
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_placement -max_displacement $legalize_reach
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/route_congestion_repair.rpt
+} else {
+  global_route -start_incremental
+  repair_antennas -iterations 5 -ratio_margin 30
   detailed_placement
   global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
 }
 
-global_route -start_incremental
-repair_antennas -iterations 5 -ratio_margin 30
-detailed_placement
-global_route -end_incremental -allow_congestion
 check_placement -verbose
 write_db $out/global_route.odb.partial
 file rename -force $out/global_route.odb.partial $out/global_route.odb

@@ -79,7 +79,7 @@ columns, on the lane inputs that climb from the south pins to the central
 channel (``lane_data5[6]``), and on the partitions' scan inputs that drop from
 the north edge.
 
-Five orders of the repairs were run from the same tree database (partition
+Six orders of the repairs were run from the same tree database (partition
 views from its tree database, commit 762cc6b and later):
 
 .. list-table::
@@ -109,7 +109,14 @@ views from its tree database, commit 762cc6b and later):
    * - slew repair outside the router, legalized at 120 um, pin access
        computed again, a second full route, then setup and hold inside the
        incremental router
-     - see the last section
+     - the second route overflowed 5,056 times (5,054 on M6); the hold
+       repair inserted 2 buffers and stopped at -75.7 ps; the antenna
+       repair found no routes (``GRT-0045``)
+   * - the fourth order with the antenna repair inside the same incremental
+       session
+     - the stage completes; 13 congested gcells after the last incremental
+       route; setup -218.1 ps (TNS -1,568.8 ps) and hold -22.6 ps at
+       global route
 
 The legalization failures have one cause.
 The incremental router takes ``-allow_congestion`` on its own call, and
@@ -144,3 +151,20 @@ The second build, with every track offered, had inserted 221 hold buffers
 at this stage and met hold.
 Its path was not read in this run, so whether setup on the same pins
 blocked the repair is open.
+
+The last order is the flow's, because it is the only one that completes the
+stage.
+Its worst setup path shows what the far legalization does: the register
+fabric's address register drives 52 fF with a 671 ps edge, since the buffer
+that the slew repair had put on its wire now stands elsewhere::
+
+    5   52.0  671.3  294.2  907.4 ^ u_register_fabric.address_q[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                            -218.1   slack (VIOLATED)
+
+The top was not taken to detailed route in this build.
+The repair buffers need rows where the wires are: the 2.16 um gaps between
+partition columns hold none, and the lane inputs and scan inputs that run
+through them, and the output nets that cross the south row to the mapper
+strip, are the nets that get the buffers.
+Rows in wider gaps, or pin positions that keep these wires out of the
+partitions' span, are the next attempts; neither was built.

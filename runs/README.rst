@@ -256,10 +256,11 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 762cc6b and later
      - hpt_top
      - global route (stopped)
-     - +10.4 ps after the repair
+     - +10.4 ps after the repair, -218.1 ps after legalization
      - met
      - -22.6 ps to -75.7 ps at FF after the repair
-     - 0 before the repairs, 5,054 to 5,291 after
+     - 0 before the repairs; 5,056 to 5,291 with a second route, 13
+       congested gcells in the flow's order
      - not run
      - 16,536 synthesized, 1,066 slew repair buffers
      - 52.2% of both levels

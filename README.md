@@ -40,11 +40,11 @@ had a whole `signoff run`: 26 checks pass, setup misses by 61.6 ps on the
 overhead holding unit's snapshot registers, the port registers' clock skew
 misses by 2.8 ps, and the record check fails on the changed setup figure
 (`runs/2026-12-24-partition-clock-trim.rst`). The top is
-placed and its clock tree built on the partition's tree views, but its
-global route stage does not complete with its repairs: the slew repair puts
-601 of its 1,066 buffers over partitions and memories, legalization moves
-them up to 105 um, and the hold repair stops at the bank memories' inputs
-(`runs/2026-12-24-top-logic-columns.rst`). The top has no detailed route,
+placed and its clock tree built on the partition's tree views. Its global
+route stage completes, but at -218.1 ps of setup and -22.6 ps of hold: the
+slew repair puts 601 of its 1,066 buffers over partitions and memories,
+legalization moves them up to 105 um, and the wires they served are left
+long (`runs/2026-12-24-top-logic-columns.rst`). The top has no detailed route,
 GDS or sign-off run on this floorplan. The RTL is frozen at commit 559074f.
 Every miss stands in `signoff/pending`.
 
@@ -111,13 +111,13 @@ partition is routed.
 
 Every item below is also a row of `signoff/pending`, with its figure.
 
-- The top's global route stage does not complete with its repairs on the
-  two-row floorplan. The slew repair buffers long wires at their Steiner
-  points, and 601 of its 1,066 buffers stand over a partition or a memory,
-  where no row is; legalized up to 105 um away, they turn their wires back
-  and crowd M6 over the bank 0 memory column (5,054 overflows after a second
-  route). The hold repair then stops at the bank memories' data inputs
-  (-75.7 ps at FF, `RSZ-0064`). Earlier, with every track offered, the
+- The top misses timing at global route on the two-row floorplan (setup
+  -218.1 ps, hold -22.6 ps at FF). The slew repair buffers long wires at
+  their Steiner points, and 601 of its 1,066 buffers stand over a partition
+  or a memory, where no row is; legalized up to 105 um away, they leave
+  their wires long, and after a second full route they crowd M6 over the
+  bank 0 memory column (5,056 overflows). The hold repair stops at the bank
+  memories' data inputs (`RSZ-0064`). Earlier, with every track offered, the
   detailed route did not converge in the bank region's logic columns
   (`runs/2026-12-24-two-row-build.rst`, `runs/2026-12-24-top-logic-columns.rst`).
   Everything that needs the routed top is therefore open: its sign-off run,
