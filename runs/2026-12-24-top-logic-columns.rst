@@ -161,7 +161,32 @@ that the slew repair had put on its wire now stands elsewhere::
     5   52.0  671.3  294.2  907.4 ^ u_register_fabric.address_q[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
                             -218.1   slack (VIOLATED)
 
-The top was not taken to detailed route in this build.
+Three passes of the detailed router on that database (8 threads, the flow's
+route settings, stopped after the third pass) show what the layer reductions
+gained:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - second build, every track offered
+     - layer reductions
+   * - 1
+     - 26,912
+     - 12,214
+   * - 2
+     - 15,044
+     - 2,440
+   * - 3
+     - 15,738
+     - 739
+
+Of the 739 markers after the third pass, 448 stood in the west logic column,
+269 over the bank memory columns, 19 in the central channel and 3 in the
+east logic column (227 shorts, 217 metal spacing, 163 end-of-line keep-out).
+After two passes of the second build the west column alone held 10,166.
+The route was not continued, since the timing of that database is not worth
+routing.
 The repair buffers need rows where the wires are: the 2.16 um gaps between
 partition columns hold none, and the lane inputs and scan inputs that run
 through them, and the output nets that cross the south row to the mapper

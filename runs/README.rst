@@ -261,7 +261,7 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - -22.6 ps to -75.7 ps at FF after the repair
      - 0 before the repairs; 5,056 to 5,291 with a second route, 13
        congested gcells in the flow's order
-     - not run
+     - 739 after three passes of a trial (12,214 and 2,440 before)
      - 16,536 synthesized, 1,066 slew repair buffers
      - 52.2% of both levels
 
