@@ -117,8 +117,10 @@ Every item below is also a row of `signoff/pending`, with its figure.
   or a memory, where no row is; legalized up to 105 um away, they leave
   their wires long, and after a second full route they crowd M6 over the
   bank 0 memory column (5,056 overflows). The hold repair stops at the bank
-  memories' data inputs (`RSZ-0064`). Earlier, with every track offered, the
-  detailed route did not converge in the bank region's logic columns
+  memories' data inputs (`RSZ-0064`). With every track offered the detailed
+  route did not converge in the bank region's logic columns; with the layer
+  reductions a three-pass trial fell to 739 violations (12,214 and 2,440
+  before), 448 of them in the west logic column
   (`runs/2026-12-24-two-row-build.rst`, `runs/2026-12-24-top-logic-columns.rst`).
   Everything that needs the routed top is therefore open: its sign-off run,
   the hierarchy's clock tree, flat timing, the Gray-bus and latency scripts,
