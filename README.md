@@ -58,12 +58,12 @@ typical-only SRAM views are estimates.
 
 | target | limit | hpt_lane | hpt_top | source |
 |---|---|---|---|---|
-| setup, every clock and mode | 0 ps | -61.6 ps func SS on 37 endpoints (the overhead holding unit's channel select); met at TT, FF and in shift | -16.0 ps at global route | sign-off `slack`; `global_route.rpt` |
+| setup, every clock and mode | 0 ps | -61.6 ps func SS on 37 endpoints (the overhead holding unit's channel select); met at TT, FF and in shift | -218.1 ps at global route (trial on the partition's tree views; -16.0 ps in the second build) | sign-off `slack`; `global_route.rpt` |
 | hold, every clock and mode | 0 ps at SS, TT and FF | met, worst +7.4 ps at FF | not run on this floorplan | sign-off `slack` |
 | slew, capacitance | 320 ps | met (worst 313 ps) | not run | sign-off `electrical` |
 | clock slew | 60 ps at TT | met (27.5 ps) | not run | sign-off `clocks` |
-| global route | no overflow | 0 | 0 | route logs |
-| detailed route | no violations | 0, and 0 after the ECO reroute | not converged: 26,912 after the first pass, 6,194 after the seventh, when it was stopped | route logs |
+| global route | no overflow | 0 | 0 before the repairs, 13 congested gcells after them (trial) | route logs |
+| detailed route | no violations | 0, and 0 after the ECO reroute | with every track offered 6,194 after seven passes, when it was stopped; with the layer reductions 739 after three passes (trial) | route logs |
 | DRC, LVS | clean | pass | not run | sign-off `drc`, `lvs` |
 | gate-level benches | all pass | 18 of 18 | not run | sign-off `gatesim` |
 | equivalence, RTL comparison | proved | pass, pass | not run | sign-off `equiv`, `rtl` |
