@@ -53,7 +53,9 @@ Every miss stands in `signoff/pending`.
 Partition figures from its whole sign-off run on the flow of commit 762cc6b
 (the partition rebuilt from synthesis), at the slow corner (SS 0.63 V
 100 C) with 5% OCV and the specification's uncertainties. Top figures from
-the two-row build of commit 9e813ff where stated. Figures that rest on the
+the two-row build of commit 9e813ff, or, where marked as a trial, from the
+global route trials of commits 762cc6b to 769bdce on the partition's tree
+views. Figures that rest on the
 typical-only SRAM views are estimates.
 
 | target | limit | hpt_lane | hpt_top | source |
