@@ -2,24 +2,42 @@ source flow/lib/scan.tcl
 
 set micron [$block getDbUnitsPerMicron]
 set band [expr {8 * 0.27 * $micron}]
+
+# a region of tall logic columns between memory columns is walked in vertical bands, since a horizontal band
+# there crosses the memories once a band and each crossing is a scan wire of 30 um or more
+set columns_west 1e18
+if {[info exists scan_column_macros]} {
+  foreach inst [$block getInsts] {
+    if {[string match $scan_column_macros [[$inst getMaster] getName]]} {
+      set columns_west [expr {min($columns_west, [[$inst getBBox] xMin])}]
+    }
+  }
+}
+
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
-  set row [expr {int($y / $band)}]
-  set key [expr {$row % 2 ? -$x : $x}]
+  if {$x < $columns_west} {
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+  } else {
+    set row [expr {1000000 + int(($x - $columns_west) / $band)}]
+    set key [expr {$row % 2 ? -$y : $y}]
+  }
   dict lappend domains [clock_source [$inst findITerm CLK]] [list $row $key $inst]
 }
 
-# chains in snake order through bands of eight rows, split evenly over the clock's chains
+# chains in snake order through bands of eight rows, split evenly over the clock's chains. The band is the
+# outer key: sorted the other way round, the chain ran across every band in the order of x alone
 foreach {clock numbers} $scan_chains {
   if {![dict exists $domains $clock]} {
     error "scan: no flop on $clock"
   }
   set flops {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $domains $clock]]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $clock]]] {
     lappend flops [lindex $entry 2]
   }
   dict unset domains $clock

@@ -44,6 +44,7 @@ set legalize_reach {120 120}
 # scan: the top's own chains
 set scan_chains {ring_clk {192} core_clk {193 194 195 196 197 198 199 200 201 202 203}}
 set scan_max_length 400
+set scan_column_macros fakeram*
 set synchronizer_first_stages {*.stage_q[0]* *.first_q*}
 
 # placement
