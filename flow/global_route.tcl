@@ -33,9 +33,17 @@ if {$design eq "hpt_top"} {
   repair_timing -setup -hold -hold_margin 10 -max_passes 200
 
   # a buffer over the south row's lower half is 60 um from the output strip and 100 um from the central channel.
-  # The antennas are repaired in the same incremental session: once one ends with congestion, the next finds no
-  # routes (GRT-0045)
+  # The buffers that the repair puts on routes over the memories move up to 10 um into the logic columns, which
+  # leaves some wires longer than the repair saw, so a second round repairs them from the legal places
   detailed_placement -max_displacement $legalize_reach
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -hold -hold_margin 10 -max_passes 200
+  detailed_placement -max_displacement $legalize_reach
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # the antennas are repaired in the same incremental session: once one ends with congestion, the next finds no
+  # routes (GRT-0045)
   repair_antennas -iterations 5 -ratio_margin 30
   detailed_placement -max_displacement $legalize_reach
   global_route -end_incremental -allow_congestion -congestion_report_file $out/route_congestion_repair.rpt
