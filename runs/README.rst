@@ -296,3 +296,5 @@ Records of the runs that decided something:
   columns, the layer reductions, and the repair orders at global route.
 - ``2026-12-24-partition-clock-trim.rst``: the clock trim in the ECO stage,
   the core reset's budget, and the rebuilt partition's sign-off.
+- ``2026-12-25-scan-order.rst``: the scan stitching's sort keys, the cause of
+  the top's long repaired wires, and the second repair at global route.
