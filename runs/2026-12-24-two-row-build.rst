@@ -138,8 +138,8 @@ spacing, 1,466 end-of-line spacing, 1,120 cut spacing):
    * - over memory columns and partitions
      - 199
 
-The logic columns still hold nearly all markers at 16.7 um. The picture of
-the global-route database (``doc/hpt_top_global_route.png``) shows the path
+The logic columns still hold nearly all markers at 16.7 um. A picture of
+the global-route database (since replaced in doc/ by the routed top) showed the path
 monitor's cells packed against the memory pins along the whole west column,
 so the next attempt is a lower placement density in the logic columns (a
 partial blockage or cell padding there), not more width.
