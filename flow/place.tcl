@@ -71,7 +71,63 @@ foreach inst $over_partition {
   odb::dbNet_destroy $inner_side
 }
 puts "place: [llength $over_partition] port buffers over the partitions removed"
+
+# a block may cap fanout for this repair alone, so that each wide select or broadcast net is split into local
+# groups with a buffer of their own. The sign-off constraints set no fanout limit
+if {[info exists place_max_fanout]} {
+  set_max_fanout $place_max_fanout [current_design]
+}
 repair_design
+
+# the fanout repair places its buffers at the smallest drive, and two of them in series with 26 and 32 loads
+# took 168 ps on a select tree; they are raised to the drive of a clock leaf
+if {[info exists place_max_fanout]} {
+  set fanout_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set raised 0
+  foreach inst [$block getInsts] {
+    if {[string match fanout* [$inst getName]] && [[$inst getMaster] getName] ne [$fanout_master getName]} {
+      $inst swapMaster $fanout_master
+      incr raised
+    }
+  }
+  puts "place: $raised fanout buffers raised to [$fanout_master getName]"
+}
+
+# a register whose buffer tree reaches more than select_tree_loads pins takes the strongest scan flop. Scan
+# flops are kept from the resizer, and a weak QN in front of a 96-way select tree cost about 60 ps
+if {[info exists select_tree_loads]} {
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFHx[123]_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+      continue
+    }
+    set nets [list [[$inst findITerm QN] getNet]]
+    set loads 0
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm Y] getNet]
+        } else {
+          incr loads
+        }
+      }
+    }
+    if {$loads > $select_tree_loads} {
+      $inst swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_$vt]
+      incr sized
+    }
+  }
+  puts "place: $sized registers in front of select trees at full drive"
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -max_passes 200

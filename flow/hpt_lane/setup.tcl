@@ -37,6 +37,10 @@ set synchronizer_first_stages {*.stage_q[0]* *.first_q*}
 
 # placement: spread evenly, since the vertical layers overflowed where the cells stood at 62% in the middle band
 set place_density 0.55
+# the channel selects of the read-out multiplexers reach up to 3,656 pins. Left to slew repair alone, one of
+# their buffers drove 119 loads, whose routed wire added 130 ps (runs/)
+set place_max_fanout 32
+set select_tree_loads 200
 # per-channel registers of the B3 and overhead holding units in bands of columns, a channel a column
 # (flow/hpt_lane/placement.tcl); 0 leaves them to the placer
 set array_bands 4
