@@ -18,7 +18,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 10
+# a block may repair setup here with a margin for what its global route loses against this estimate
+set setup_margin 0
+if {[info exists cts_setup_margin]} {
+  set setup_margin $cts_setup_margin
+}
+repair_timing -setup -hold -hold_margin 10 -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect
