@@ -53,12 +53,12 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock && direction =
 }
 puts "eco: [llength $upsized] clock buffers and gates one size up"
 
-# slew, capacitance and fanout, then hold, then setup. The hold margin covers the reroute after the repairs:
-# 5 ps left a scan path 1.3 ps short at the fast corner
+# slew, capacitance and fanout, then hold, then setup. Both margins cover the reroute after the repairs:
+# 5 ps of hold left a scan path 1.3 ps short at the fast corner, and a setup repair to +0.2 ps ended at -5.4 ps
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 10 -max_passes 200
-repair_timing -setup -max_passes 200
+repair_timing -setup -setup_margin 15 -max_passes 200
 
 # hold in scan shift too: the lane inputs and scan paths see other budgets there. Both static controls stay free,
 # as in the functional pass, so that the clock gates pass their clocks to the timer; setup is taken again after
@@ -70,7 +70,7 @@ read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-repair_timing -setup -max_passes 200
+repair_timing -setup -setup_margin 15 -max_passes 200
 
 # only new and resized cells move in legalization: the rest are locked, so that the placement that the tree
 # and the timing were built on stays as it was
