@@ -264,6 +264,18 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 739 after three passes of a trial (12,214 and 2,440 before)
      - 16,536 synthesized, 1,066 slew repair buffers
      - 52.2% of both levels
+   * - partition, select tree and core_clk trim (trial)
+     - 0492718, ECO stage 9a429dc
+     - hpt_lane
+     - GDS, sign-off of slack, clocks, electrical and drc
+     - +13.1 ps at global route, -64.8 ps / -131.9 ps after the detailed
+       route, +3.6 ps after the ECO stage, +4.3 ps in sign-off
+     - met
+     - met, +8.4 ps at FF in sign-off
+     - 0
+     - 0, and 0 after the ECO's reroute
+     - 28,243 synthesized, 33,862 final
+     - 54.2% placed
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -296,3 +308,5 @@ Records of the runs that decided something:
   columns, the layer reductions, and the repair orders at global route.
 - ``2026-12-24-partition-clock-trim.rst``: the clock trim in the ECO stage,
   the core reset's budget, and the rebuilt partition's sign-off.
+- ``2026-12-25-partition-select-tree.rst``: the channel select tree at
+  placement, the core_clk trim in the tree stage, and the ECO's setup margin.
