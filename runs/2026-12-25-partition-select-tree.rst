@@ -162,6 +162,10 @@ row, which has nothing left under it::
     port_skew/func/SS/core_clk   0.016418 ns (at most 0.04705), u_overhead_holding.snapshot_pending_q[0]$_SDFF_PN0_/CLK at 0.3371, mean 0.3207; 0 of 989 port registers over
 
 The two rows were taken out of the pending list.
+``drc`` passed on the 36 of the die's 99 windows that it drew::
+
+    PASS  drc          3 of 3 items passed, 1546 s
+            note: the deck ran on 36 of the die's 99 windows; --seed draws others
 
 .. list-table::
    :header-rows: 1
