@@ -24,9 +24,9 @@ unit's cells in a colour of their own: the four bands of per-channel B3
 (blue) and overhead holding (olive) registers with their clock gates (red) in
 the north, the pointer logic (grey) around the SRAM at the east edge, and the
 framer, elastic buffer, deskew and descrambler (brown, purple, green, orange)
-by the lane and core pins on the south edge. `doc/hpt_top_global_route.png` shows the
-top at global route the same way: the eight partitions in two rows, the top's
-own logic in the central channel, the path monitor (purple) in the two logic
+by the lane and core pins on the south edge. `doc/hpt_top_routed.png` shows
+the routed top the same way: the eight partitions in two rows, the top's own
+logic in the central channel, the path monitor (purple) in the two logic
 columns of the bank region between its twelve memories, the ring node (cyan)
 at the north end and the output stage (green) along the mapper pins.
 `make pictures` draws both levels from their final databases.
@@ -34,19 +34,32 @@ at the north end and the output stage (green) along the mapper pins.
 **Status: not signed off.** The second floorplan is built: the partition is
 86.4 um by 103.14 um with every pin on the edge that faces the top's central
 channel, and the top puts the eight partitions in two rows of four with the
-bank region east, 454.0 um by 221.7 um (2.05:1) at 52.2% of both levels. The
-partition was built again from synthesis on the flow of commit 762cc6b and
-had a whole `signoff run`: 26 checks pass, setup misses by 61.6 ps on the
-overhead holding unit's snapshot registers, the port registers' clock skew
-misses by 2.8 ps, and the record check fails on the changed setup figure
-(`runs/2026-12-24-partition-clock-trim.rst`). The top is
-placed and its clock tree built on the partition's tree views. Its global
-route stage completes, but at -218.1 ps of setup and -22.6 ps of hold: the
-slew repair puts 601 of its 1,066 buffers over partitions and memories,
-legalization moves them up to 105 um, and the wires they served are left
-long (`runs/2026-12-24-top-logic-columns.rst`). The top has no detailed route,
-GDS or sign-off run on this floorplan. The RTL is frozen at commit 559074f.
-Every miss stands in `signoff/pending`.
+bank region east, 454.0 um by 221.7 um (2.05:1) at 52.2% of both levels.
+
+The top is routed and had its first whole `signoff run` on this floorplan
+(top of commit d0fff4a on the partition of commit 762cc6b,
+`runs/2026-12-25-top-routed.rst`). Its global route had been held back by
+the scan stitching, whose chains ran across the bank region in the order of
+x alone; sorted by band, the top's scan wiring fell from 112,914 um to
+7,816 um and the stage met timing with no overflow
+(`runs/2026-12-25-scan-order.rst`). The run misses setup by 5.7 ps on four
+endpoints, hold in scan shift by 37.7 ps on lane inputs, whose shift budget
+counts from the ideal clock edge at the top, slew on 31 pins of the mapper
+bus, a buffer on 237 ports over the partitions, and eight M4 spacing markers
+where two memories of a column abut. The markers are gone in a build of the
+next floorplan, which puts a row between stacked memories (commit 2c7b4ab,
+detailed route 0 violations). The Gray buses (all 16 within bound) and the
+latency (7 cycles in every lane) pass on the assembled design; the clock
+tree across both levels reaches 592.3 ps but spreads 143.0 ps.
+
+The partition's last whole sign-off run (flow of commit 762cc6b) missed
+setup by 61.6 ps behind the overhead holding unit's channel select and the
+port registers' clock skew by 2.8 ps. A build on the flow of commit 9a429dc
+met both in a sign-off run of slack, clocks, electrical and drc: setup
++4.3 ps, port skew 16.4 ps, and 41.6 ps of register spread inside
+(`runs/2026-12-25-partition-select-tree.rst`). The flow on main adds the new
+scan order to it, and has not yet been built. The RTL is frozen at commit
+559074f. Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
