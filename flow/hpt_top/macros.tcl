@@ -30,14 +30,16 @@ proc memories {master} {
   return [lsort -dictionary $found]
 }
 
-# a column of memories stacked down from the given top edge, pins west (R0) or mirrored east (MY)
+# a column of memories stacked down from the given top edge, pins west (R0) or mirrored east (MY). A row's
+# height stands between two memories: abutted, the wire to the lowest pin of the upper one (rd_out[0]) came
+# closer to the M4 blockage of the lower one than the spacing rule allows, and the router left those 8 markers
 proc place_column {names x top orientation} {
   global micron
   set block [ord::get_db_block]
-  set y [snap $top 0.27]
+  set y [expr {[snap $top 0.27] + 0.27}]
   foreach name $names {
     set inst [$block findInst $name]
-    set y [expr {$y - double([[$inst getMaster] getHeight]) / $micron}]
+    set y [expr {$y - 0.27 - double([[$inst getMaster] getHeight]) / $micron}]
     place_macro -macro_name $name -location [list [snap $x 0.432] $y] -orientation $orientation
     $inst setPlacementStatus FIRM
   }
