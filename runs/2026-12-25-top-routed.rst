@@ -126,6 +126,79 @@ The 237 ports without a buffer are those whose pins stand over a partition:
 the placement stage removes their port buffers, since no row lies near the
 pin, and the sign-off check wants a buffer between every port and its logic.
 
-Not run in this record: the project's own checks across the hierarchy (flat
-timing, the clock tree script, Gray buses, latency), which read these sign-off
-runs.
+Build with a row between stacked memories
+-----------------------------------------
+
+The top of commit 2c7b4ab was built from the floorplan on, on the same
+partition, and carried through the final stage.
+Its global route stage met setup (+65.5 ps after the second repair) and
+hold with no overflow, after 58 slew buffers and 98 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit d0fff4a
+     - commit 2c7b4ab
+   * - detailed route, violations a pass
+     - 8,582, 1,190, 807, 40, then 8 to the end (54 min)
+     - 7,886, 1,175, 883, 54, 0 (40 min)
+   * - ECO reroute, violations a pass
+     - 8,497, 1,281, 871, 27, then 8 to the end (50 min)
+     - 8,055, 1,197, 749, 35, 3, 3, 0 (52 min, beside other runs)
+   * - ECO repairs
+     - 23 slew, 84 func hold, 626 shift hold buffers
+     - 20 slew, 94 func hold, 608 shift hold buffers
+   * - final cells
+     - 20,727
+     - 20,633
+   * - sign-off setup
+     - -5.7 ps at SS in ``func`` on 4 endpoints
+     - met in every mode and corner
+   * - sign-off hold in ``shift``
+     - -37.7 ps at FF on 15 lane inputs
+     - -41.3 ps at FF on 14 lane inputs, -40.8 ps at SS
+   * - sign-off slew
+     - 31 pins, worst 526.5 ps
+     - 26 pins, worst 381.8 ps
+   * - sign-off ``routing``
+     - 8 M4 spacing markers
+     - pass
+   * - sign-off ``clocks``, ``lvs``, ``ir``
+     - pass
+     - pass
+
+The build of commit 2c7b4ab had a sign-off run of placement, grid,
+parasitics, electrical, slack, routing, clocks, lvs, ir and drc only.
+
+Checks across the hierarchy
+---------------------------
+
+The project's scripts read the sign-off runs of the partition (commit
+762cc6b) and of this top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - Gray buses
+     - pass, all 16 within 600 ps and 150 ps (85.2 to 115.1 ps, 29.4 ps of
+       spread)
+   * - latency
+     - pass, 7 core cycles from the deskew output to the mapper pins in every
+       partition
+   * - clock tree
+     - fail: ``core_clk`` at 449.3 to 592.3 ps, 143.0 ps of skew against
+       100 ps; each partition's registers at about 449 to 546 ps, the top's
+       own sinks at 521.1 to 592.3 ps; every lane clock within 350 ps and
+       80 ps (221.9 to 308.6 ps, at most 11.5 ps of skew)
+   * - flat timing
+     - fail: setup -61.6 ps at SS in ``func`` on the partition's own
+       snapshot path; hold in ``shift`` -44.6 ps at FF and -10.1 ps at SS on
+       the lane inputs of five partitions (``u_lane4/u_framer.data_q[3]``);
+       ``func`` at FF met
+
+The flat figures agree with the view-based ones in kind: the partition's own
+setup miss, and the lane inputs' shift budget.
+The scan shift and four-state simulations were not run on this top.
