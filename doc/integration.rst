@@ -76,12 +76,18 @@ Figures that rest on the typical-only memory models are estimates.
        partition build of the two-row floorplan
      - 95e48ba, partition built at 939a93a
    * - top sign-off
-     - ``signoff run`` of ``hpt_top`` on that partition's views, every check
-     - not measured
+     - ``signoff run`` of ``hpt_top``, every check, on the views of the
+       partition rebuilt at 762cc6b
+     - d0fff4a
+   * - top layout sign-off
+     - ``signoff run`` of ``hpt_top``, the layout and timing checks alone,
+       on the same partition, with a row between stacked memories
+     - 2c7b4ab
    * - own checks
      - the clock-tree, Gray-bus, latency and flat-timing scripts on the
-       netlists and SPEF of the two sign-off runs
-     - not measured
+       netlists and SPEF of the partition rebuilt at 762cc6b and the top
+       sign-off
+     - d0fff4a
    * - scan shift
      - the scan shift simulation on the final databases of both levels
      - not measured
@@ -659,15 +665,16 @@ for the north and the south row end on the same channel.
      - partition sign-off
    * - top setup slack at the slow corner on the alignment paths
      - 0
-     - not measured
-     - top sign-off
+     - met, as is every setup path of the top
+     - top layout sign-off
    * - flat setup slack at the slow corner on the alignment status path
      - 0
-     - not measured
+     - not reported on its own; the worst ``core_clk`` path of the flat run
+       is the partition's snapshot path (-61.6 ps)
      - own checks
 
-The risk stays open until the top's sign-off and the flat timing run have
-measured the loop across both levels.
+The top meets setup on the loop; the risk stays open until the flat timing
+run meets on both levels, which the partition's own setup miss prevents.
 
 Pointer memory read
 -------------------
@@ -769,7 +776,8 @@ those recorded for the project.
 The recorded figures are still those of the partition of the first
 floorplan (for example 41,088 cells synthesized and 14.122 mW), so eight of
 them differ from this run.
-The top's sign-off has not been run on this floorplan.
+The top's whole sign-off run (d0fff4a) and its layout sign-off (2c7b4ab)
+are quoted in the table below.
 
 The partition was later built again from synthesis on the flow of commit
 762cc6b, which gives the core reset its own 250 ps budget.
@@ -806,17 +814,29 @@ because the rebuilt partition misses by more than that run did.
      - The partition's tree arrives later and spreads wider than its
        budget. Only the total across both levels is a limit.
    * - ``core_clk`` insertion and skew across both levels
-     - not measured
-     - measured at sign-off of the top
+     - 449.3 to 592.3 ps, 143.0 ps of skew against 100 ps (own checks)
+     - The partition's registers spread 96 ps in the build at 762cc6b, and
+       the top's own sinks arrive up to 592.3 ps.
    * - flat timing across both levels
-     - not measured
-     - measured at sign-off of the top
+     - setup -61.6 ps at the slow corner, the partition's own snapshot
+       path; hold in shift -44.6 ps at FF on lane inputs (own checks)
+     - the partition's setup miss, and the lane inputs' shift budget below
    * - top setup and hold in both modes
-     - not measured
-     - measured at sign-off of the top
+     - setup met in every mode and corner (top layout sign-off; -5.7 ps in
+       the top sign-off); hold in shift -41.3 ps at FF on 14 lane inputs
+     - The top counts a lane input's shift budget from the ideal clock edge,
+       since it has no register of a lane clock of its own, and the
+       partition from its lane registers, about 64 ps later at FF.
+   * - top slew and port buffers
+     - 26 pins over 320 ps, worst 381.8 ps; 237 ports over the partitions
+       without a port buffer (top layout sign-off)
+     - the mapper bus wire through the gap east of column 3, with no row
+       for a repeater, and the port buffers that placement removes where no
+       row is near the pin
    * - top static IR drop
-     - not measured
-     - measured at sign-off of the top
+     - 1.21% on VDD and 1.23% on VSS against the top's 2% (top sign-off,
+       feed points regenerated at ef585f9)
+     - met
    * - top outline, utilization and channel widths on the final database
      - not measured
      - measured at sign-off of the top

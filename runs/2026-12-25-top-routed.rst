@@ -110,10 +110,30 @@ this floorplan, commit ef585f9):
    * - ``ir``
      - 1.21% on VDD and 1.23% on VSS, against the top's 2% share
    * - ``clocks``
-     - every item passed
+     - every item passed: clock slew 45.0 ps, port skew at most 20.6 ps
+   * - ``drc``
+     - pass on 212 of the die's 1,058 windows, no marker outside the rules
+       that stock blocks break
+   * - ``mutants``
+     - 27 of 30 and 16 of 20 caught
+   * - ``power``
+     - 196.4 mW on the workload at TT, 187.7 mW of it the memories'
+       Liberty figures (an estimate)
+   * - ``record``
+     - six figures differ from those recorded for the first floorplan's top
+       (die area, core area, cell area, wire length, power, setup); not
+       recorded again
    * - ``equiv``, ``rtl``, ``lvs``, ``gatesim`` (18 of 18), ``bench``
-       (21 of 21), ``coverage``, ``power``, ``crossings``, ``sdc``
+       (21 of 21), ``coverage`` (99.1% of lines, 97.3% of branches),
+       ``crossings``, ``sdc``
      - pass
+
+The verdict::
+
+    SIGNOFF FAIL hpt_top (not signed off): 23 passed; failed: clocks, record; open: routing, ir, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+``clocks`` failed only because its pending row had nothing left to hold, and
+``ir`` was open on a stale list of feed points, which passed when run again.
 
 The mapper bus misses slew on the nets from the central channel to the
 output strip: a partition's output reaches the strip stage's buffer in the

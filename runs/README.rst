@@ -276,6 +276,29 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 0, and 0 after the ECO's reroute
      - 28,243 synthesized, 33,862 final
      - 54.2% placed
+   * - top, scan order by band
+     - d0fff4a, partition 762cc6b
+     - hpt_top
+     - GDS and whole sign-off
+     - +0.1 ps at global route, -58.6 ps / -543.8 ps after the detailed
+       route, -5.7 ps after the ECO stage and in sign-off
+     - met
+     - +4.0 ps at FF at global route; in sign-off shift -37.7 ps at FF
+     - 0
+     - 8 M4 markers at memory joints, and 8 after the ECO's reroute
+     - 16,536 synthesized, 20,727 final
+     - 52.2% of both levels
+   * - top, a row between stacked memories
+     - 2c7b4ab, partition 762cc6b
+     - hpt_top
+     - GDS, sign-off of the layout and timing checks
+     - +65.5 ps at global route, met in sign-off
+     - met
+     - met in func; in sign-off shift -41.3 ps at FF
+     - 0
+     - 0 from the fifth pass, and 0 after the ECO's reroute
+     - 16,536 synthesized, 20,633 final
+     - 52.2% of both levels
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
