@@ -221,4 +221,8 @@ The project's scripts read the sign-off runs of the partition (commit
 
 The flat figures agree with the view-based ones in kind: the partition's own
 setup miss, and the lane inputs' shift budget.
-The scan shift and four-state simulations were not run on this top.
+The scan shift and four-state simulations ran on the final databases of the
+top of commit 2c7b4ab and the partition of commit 762cc6b::
+
+    SCAN SHIFT PASS: 204 chains, 56935 flops
+    FOUR STATE PASS: 77 control outputs known in 3999 core cycles after reset

@@ -101,7 +101,7 @@ typical-only SRAM views are estimates.
 | mutants, all / control | 26 of 30, 14 of 20 | 30, 18 | W: 27, 16 | sign-off `mutants` |
 | exit test | 100,000 cycles, 24 bytes of skew | 91,905 cycles, 24.06 bytes, pass on the RTL | | `test=exit`, `tb/README.rst` |
 | scan chains | at most 400 flops, shift simulation | 24 chains, 6,696 flops, pass on the final database | 204 chains across both levels, 56,935 flops, pass on the final databases (top of 2c7b4ab) | `scripts/scan_shift.sh` |
-| four-state reset | no unknown control output | 9 outputs, pass on the final database | not run on this floorplan | `scripts/four_state.sh` |
+| four-state reset | no unknown control output | 9 outputs, pass on the final database | 77 control outputs known in 3,999 core cycles after reset, pass on the final databases (top of 2c7b4ab) | `scripts/four_state.sh` |
 | Gray pointer buses | 600 ps, 150 ps of spread | | pass, all 16 at 85.2 to 115.1 ps, 29.4 ps of spread | `scripts/gray_bus.tcl` |
 | latency, deskew to mapper pin | 10 cycles, equal in every lane | | 7 cycles in every lane | `scripts/latency.tcl` |
 | flat timing | 0 ps | | setup -61.6 ps (the partition's own path), shift hold -44.6 ps at FF on lane inputs | `scripts/flat_timing.tcl` |
