@@ -89,8 +89,10 @@ Figures that rest on the typical-only memory models are estimates.
        sign-off
      - d0fff4a
    * - scan shift
-     - the scan shift simulation on the final databases of both levels
-     - not measured
+     - the scan shift and four-state simulations on the final databases of
+       the top of 2c7b4ab and the partition rebuilt at 762cc6b: 204 chains
+       and 56,935 flops shift, 77 control outputs are known after reset
+     - 2c7b4ab
 
 Hand-off views
 ==============
