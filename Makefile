@@ -114,7 +114,7 @@ build/$(1)/route.odb: build/$(1)/route.hash
 
 # the last repairs on the routed database, with its extracted parasitics, and only the touched nets routed again
 build/$(1)/eco.hash: build/$(1)/route.odb FORCE
-	@flow/stamp.sh $$@ $$< flow/eco.tcl $(FLOW_LIB) flow/$(1)/setup.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+	@flow/stamp.sh $$@ $$< flow/eco.tcl $(FLOW_LIB) flow/$(1)/setup.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $$(eco_inputs_$(1))
 
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/eco.tcl > build/$(1)/eco.log 2>&1 || (tail -20 build/$(1)/eco.log; false)
@@ -134,6 +134,8 @@ endef
 
 # the top's tree allows for the partition's own insertion delay
 cts_inputs_hpt_top := build/hpt_lane/clock_latency.rpt flow/hpt_top/balance.tcl
+# the top routes only the nets that its ECO touched
+eco_inputs_hpt_top := flow/eco_reroute.tcl
 
 $(eval $(call backend,hpt_lane))
 $(eval $(call backend,hpt_top))

@@ -108,26 +108,32 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [dict size $touched] nets with changed pins"
-global_route -end_incremental -allow_congestion
-if {[dict size $touched] > 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+
+# a level may route only the touched nets again, from a file of its own
+if {[info exists eco_reroute]} {
+  source $eco_reroute
+} else {
+  global_route -end_incremental -allow_congestion
+  if {[dict size $touched] > 0} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
-}
-if {[dict size $touched] > 0} {
-  global_connect
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
-  set rounds 0
-  while {[check_antennas] && $rounds < 1} {
-    repair_antennas -ratio_margin 30
+  if {[dict size $touched] > 0} {
+    global_connect
     detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
-    incr rounds
+    set rounds 0
+    while {[check_antennas] && $rounds < 1} {
+      repair_antennas -ratio_margin 30
+      detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
+      incr rounds
+    }
   }
 }
 check_antennas -report_file $out/eco_antennas.rpt

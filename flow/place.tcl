@@ -26,9 +26,9 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
-# a port whose pin lies over the partitions keeps no buffer of its own: there are no rows by the pin, and the
-# partitions buffer their own ports. The lane pins stand under the south row, the partitions' scan pins and the
-# core reset over the north row
+# a port whose pin lies over the partitions has no row beside it: the lane pins stand under the south row, the
+# partitions' scan pins and the core reset over the north row. Its buffer goes beside the pins that it serves,
+# in the central channel that the partition pins face, and the port's own wire crosses the partition
 set core [$block getCoreArea]
 set spans [dict create south {} north {}]
 foreach partition [$block getInsts] {
@@ -61,16 +61,27 @@ foreach inst [$block getInsts] {
 }
 foreach inst $over_partition {
   set name [$inst getName]
-  set port_side [[$inst findITerm [expr {[string match input* $name] ? "A" : "Y"}]] getNet]
   set inner_side [[$inst findITerm [expr {[string match input* $name] ? "Y" : "A"}]] getNet]
-  odb::dbInst_destroy $inst
+  set count 0
+  set x_sum 0
+  set y_sum 0
   foreach iterm [$inner_side getITerms] {
-    $iterm disconnect
-    $iterm connect $port_side
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      incr count
+      incr x_sum $x
+      incr y_sum $y
+    }
   }
-  odb::dbNet_destroy $inner_side
+  if {$count == 0} {
+    error "place: port buffer $name reaches no placed pin"
+  }
+  $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
 }
-puts "place: [llength $over_partition] port buffers over the partitions removed"
+puts "place: [llength $over_partition] port buffers over the partitions moved to the pins that they serve"
 
 # a block may cap fanout for this repair alone, so that each wide select or broadcast net is split into local
 # groups with a buffer of their own. The sign-off constraints set no fanout limit

@@ -40,6 +40,8 @@ set top_layer M7
 # and M7
 set layer_adjustments {M2 0.25 M3 0.35 M4 0.15 M5 0.1 M6 0.0 M7 0.0}
 set legalize_reach {120 120}
+# scan shift hold is repaired at global route too, with room for the detailed wires
+set shift_hold_margin 20
 
 # scan: the top's own chains
 set scan_chains {ring_clk {192} core_clk {193 194 195 196 197 198 199 200 201 202 203}}
