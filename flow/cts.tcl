@@ -24,6 +24,22 @@ if {[info exists cts_setup_margin]} {
   set setup_margin $cts_setup_margin
 }
 repair_timing -setup -hold -hold_margin 10 -setup_margin $setup_margin
+
+# a block may repair hold in scan shift here too, with delay cells, where its inputs count their shift budget
+# from the clock edge at its pins; setup is taken again after
+if {[info exists shift_hold_margin]} {
+  read_sdc [string map {_func.sdc _shift.sdc} $sdc_func]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+  unset_dont_use $shift_hold_cells
+  repair_timing -hold -hold_margin $shift_hold_margin -max_passes 200
+  set_dont_use $shift_hold_cells
+  read_sdc $sdc_func
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+  repair_timing -setup -hold -hold_margin 10 -setup_margin $setup_margin
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -39,21 +39,6 @@ if {$design eq "hpt_top"} {
   repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -hold -hold_margin 10 -max_passes 200
   detailed_placement -max_displacement $legalize_reach
-
-  # hold in scan shift too, where a lane input counts its budget from the lane clock's edge at the top's pin
-  # and its partition's hold arc wants 130 to 180 ps in front of the partition pin. Repaired here, the buffers
-  # are routed with the rest, and the ECO stage finds only what the detailed wires moved
-  read_sdc [string map {_func.sdc _shift.sdc} $sdc_func]
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  set_propagated_clock [all_clocks]
-  repair_timing -hold -hold_margin $shift_hold_margin -max_passes 200
-  report_worst_slack -min -digits 1
-  read_sdc $sdc_func
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  set_false_path -from [get_ports {scan_en test_mode}]
-  set_propagated_clock [all_clocks]
-  repair_timing -setup -hold -hold_margin 10 -max_passes 200
-  detailed_placement -max_displacement $legalize_reach
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 

@@ -41,10 +41,6 @@ set array_east [expr {double([[[$block findInst u_lane7] getBBox] xMax]) / $micr
 set core_net [[$block findBTerm core_clk] getNet]
 set pin_x [expr {double([[[$block findBTerm core_clk] getBBox] xMin]) / $micron}]
 
-# one strong buffer right at the pin takes the port's load, so that the branches start from a sharp edge
-set entry [clock_buffer clock_entry BUFx16f_ASAP7_75t_L $core_net [$core_net getITerms] $pin_x \
-  [expr {$core_top - 1.0}]]
-set core_net [output_net $entry]
 
 # a repeater every given distance from a net to the last of the given corners, where the returned net ends
 proc clock_feed {name net corners spacing} {
@@ -72,11 +68,12 @@ proc column_x {column} {
   return [expr {double([[$pin getBBox] xMin]) / [$block getDbUnitsPerMicron]}]
 }
 
-# the trunk drops from the entry buffer over the north row to a root in the central channel, which feeds a buffer
-# for each half of the array and one for each column between the two partitions that face each other there, so
-# that every partition pin sees the same depth and nearly the same wire. A stage took about 50 ps over 100 um
-set trunk_net [clock_feed clock_trunk $core_net [list [list $pin_x [expr {$core_top - 1.0}]] [list $pin_x $channel]] 120.0]
-set trunk_root [clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $trunk_net {} $pin_x $channel]
+# the pin stands over the north row, where there is no row, so the port's own wire crosses the partitions and
+# the first buffer, the trunk's root, stands in the central channel below the pin. An entry buffer meant for the
+# pin was legalized into the channel as well, and with a repeater beside it cost 40 ps before the root. The root
+# feeds a buffer for each half of the array and one for each column between the two partitions that face each
+# other there, so that every partition pin sees the same depth and nearly the same wire
+set trunk_root [clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $core_net [$core_net getITerms] $pin_x $channel]
 set column_nets {}
 foreach half {{0 1} {2 3}} {
   set half_x [expr {([column_x [lindex $half 0]] + [column_x [lindex $half 1]]) / 2}]

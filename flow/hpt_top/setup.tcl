@@ -40,8 +40,6 @@ set top_layer M7
 # and M7
 set layer_adjustments {M2 0.25 M3 0.35 M4 0.15 M5 0.1 M6 0.0 M7 0.0}
 set legalize_reach {120 120}
-# scan shift hold is repaired at global route too, with room for the detailed wires
-set shift_hold_margin 20
 
 # scan: the top's own chains
 set scan_chains {ring_clk {192} core_clk {193 194 195 196 197 198 199 200 201 202 203}}
@@ -51,3 +49,9 @@ set synchronizer_first_stages {*.stage_q[0]* *.first_q*}
 
 # placement
 set place_density 0.62
+
+# clock tree: scan shift hold is repaired after the tree as well. A lane input's partition pin wants its data
+# 130 to 180 ps after the lane clock's edge at the top's pin, and a HB4xp67 gives 34 ps at the fast corner where
+# a BUFx2 gives 13
+set shift_hold_margin 20
+set shift_hold_cells HB4xp67_ASAP7_75t_R
