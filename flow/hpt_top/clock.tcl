@@ -74,6 +74,7 @@ proc column_x {column} {
 # feeds a buffer for each half of the array and one for each column between the two partitions that face each
 # other there, so that every partition pin sees the same depth and nearly the same wire
 set trunk_root [clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $core_net [$core_net getITerms] $pin_x $channel]
+set core_net [output_net $trunk_root]
 set column_nets {}
 foreach half {{0 1} {2 3}} {
   set half_x [expr {([column_x [lindex $half 0]] + [column_x [lindex $half 1]]) / 2}]
