@@ -52,6 +52,7 @@ set place_density 0.62
 
 # clock tree: scan shift hold is repaired after the tree as well. A lane input's partition pin wants its data
 # 130 to 180 ps after the lane clock's edge at the top's pin, and a HB4xp67 gives 34 ps at the fast corner where
-# a BUFx2 gives 13
-set shift_hold_margin 20
+# a BUFx2 gives 13. The margin is the functional pass's: with 20 ps the repair also took every scan path
+# between 10 and 20 ps, 2,257 buffers for 2,787 endpoints, where 128 lane inputs miss
+set shift_hold_margin 10
 set shift_hold_cells HB4xp67_ASAP7_75t_R
