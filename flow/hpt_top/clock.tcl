@@ -143,8 +143,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L
 # repeaters on clock wires longer than 100 um, which the tree leaves where a leaf stands far from its branch
 repair_clock_nets -max_wire_length 100
 
-# each memory clock pin gets a buffer of its own at the pin, fed from the nearest leaf buffer that no clock gate
-# stands in front of, so that it is clocked with the flops of that leaf without loading them
+# each memory clock pin gets a buffer of its own at the pin, fed from the input of the nearest leaf buffer
+# that no clock gate stands in front of, so that it is clocked with the flops of that leaf without loading them
 set memory 0
 foreach {iterm clock} $detached {
   set pin [$iterm getBBox]
@@ -164,14 +164,9 @@ foreach {iterm clock} $detached {
       set distance $here
     }
   }
-  # fed one level above that leaf: from the leaf's own input, the memory pins came 20 to 30 ps after the flops
-  # of the leaf and were the bank region's latest sinks
-  set feed [[$nearest findITerm A] getNet]
-  set above [$feed getFirstOutput]
-  if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
-    set feed [[[$above getInst] findITerm A] getNet]
-  }
-  set memory_buffer [clock_buffer clock_memory$memory BUFx6f_ASAP7_75t_L $feed {} \
+  # a memory clock pin takes about 25 fF: behind a BUFx6f the memories came 20 to 30 ps after the flops of their
+  # leaf, and fed from one level higher up they slowed the leaves of that level by as much
+  set memory_buffer [clock_buffer clock_memory$memory BUFx12f_ASAP7_75t_L [[$nearest findITerm A] getNet] {} \
     [expr {double($x) / $micron - 2.0}] [expr {double($y) / $micron}]]
   $iterm connect [output_net $memory_buffer]
   incr memory
