@@ -10,10 +10,9 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# the extracted parasitics read into each corner, as sign-off does: extraction alone annotates the first
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/route.spef
+# the route stage's parasitics read into each corner, as sign-off does. They are not extracted again here:
+# extraction rewrites every wire in its own order, and an incremental reroute over wires so rewritten stood at
+# 603,651 violations at 60% of its first pass
 foreach corner $corners {
   read_spef -corner $corner $out/route.spef
 }
@@ -89,10 +88,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the global routes of every net whose pins were added, resized or moved are made again; then every wire is
-# taken up and the detailed router starts from the guides. Taking up only the touched nets' wires left the
-# router with 1,128,318 violations at 90% of its first pass, since a router started from the database routes
-# every net again over the wires that were kept
+# every net whose pins were added, resized or moved
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -109,7 +105,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $touched] nets with changed pins"
 
-# a level may route only the touched nets again, from a file of its own
+# a level may route only the touched nets again, from a file of its own. Otherwise the global routes of the
+# touched nets are made again, every signal wire is taken up and the detailed router starts from the guides
 if {[info exists eco_reroute]} {
   source $eco_reroute
 } else {
@@ -142,6 +139,7 @@ global_connect
 write_db $out/eco.odb.partial
 file rename -force $out/eco.odb.partial $out/eco.odb
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/eco.spef
 foreach corner $corners {
