@@ -1,4 +1,5 @@
-# only the nets whose pins changed lose their wires; every other wire stays as routed
+# only the nets whose pins changed lose their wires. Every other net keeps its routing, which the router reads
+# back and leaves in place in its first passes; later passes may move a kept wire where a new one meets it
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -6,6 +7,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -allow_congestion
+
 if {[dict size $touched] > 0} {
   global_connect
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1

@@ -337,3 +337,6 @@ Records of the runs that decided something:
   placement, the core_clk trim in the tree stage, and the ECO's setup margin.
 - ``2026-12-25-top-routed.rst``: the top's first detailed route and sign-off
   run on the two-row floorplan, and the gap between stacked memories.
+- ``2026-12-25-eco-incremental.rst``: why a reroute of the touched nets alone
+  failed in the ECO stage (the extraction before the repairs), and the top's
+  ECO with only those nets routed again.

@@ -43,6 +43,10 @@ set legalize_reach {120 120}
 # scan shift hold is repaired at global route too, with room for the detailed wires
 set shift_hold_margin 20
 
+# eco: only the nets whose pins the repairs changed are routed again, so that the slew repair made on the
+# routed wires stands
+set eco_reroute flow/eco_reroute.tcl
+
 # scan: the top's own chains
 set scan_chains {ring_clk {192} core_clk {193 194 195 196 197 198 199 200 201 202 203}}
 set scan_max_length 400
