@@ -10,10 +10,9 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# the extracted parasitics read into each corner, as sign-off does: extraction alone annotates the first
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/route.spef
+# the route stage's parasitics read into each corner, as sign-off does. They are not extracted again here:
+# extraction rewrites every wire in its own order, and an incremental reroute over wires so rewritten stood at
+# 603,651 violations at 60% of its first pass
 foreach corner $corners {
   read_spef -corner $corner $out/route.spef
 }
@@ -89,10 +88,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the global routes of every net whose pins were added, resized or moved are made again; then every wire is
-# taken up and the detailed router starts from the guides. Taking up only the touched nets' wires left the
-# router with 1,128,318 violations at 90% of its first pass, since a router started from the database routes
-# every net again over the wires that were kept
+# every net whose pins were added, resized or moved
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -109,31 +105,25 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $touched] nets with changed pins"
 
-# a level may route only the touched nets again, from a file of its own
-if {[info exists eco_reroute]} {
-  source $eco_reroute
-} else {
-  global_route -end_incremental -allow_congestion
-  if {[dict size $touched] > 0} {
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
+# only the nets whose pins changed lose their wires. Every other net keeps its routing, which the router reads
+# back and leaves in place in its first passes, so that the repairs above stand on the wires they were made on.
+# Destroying every wire and routing again from the guides took 52 minutes at the top and undid the slew repair
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  if {[dict size $touched] > 0} {
-    global_connect
+}
+global_route -end_incremental -allow_congestion
+
+if {[dict size $touched] > 0} {
+  global_connect
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
+  set rounds 0
+  while {[check_antennas] && $rounds < 1} {
+    repair_antennas -ratio_margin 30
     detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
-    set rounds 0
-    while {[check_antennas] && $rounds < 1} {
-      repair_antennas -ratio_margin 30
-      detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
-      incr rounds
-    }
+    incr rounds
   }
 }
 check_antennas -report_file $out/eco_antennas.rpt
@@ -142,6 +132,7 @@ global_connect
 write_db $out/eco.odb.partial
 file rename -force $out/eco.odb.partial $out/eco.odb
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/eco.spef
 foreach corner $corners {
