@@ -299,6 +299,28 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 0 from the fifth pass, and 0 after the ECO's reroute
      - 16,536 synthesized, 20,633 final
      - 52.2% of both levels
+   * - partition, ECO rerouting every net
+     - b418158, with the ECO stage of 0868c6c
+     - hpt_lane
+     - GDS, sign-off stopped after slack
+     - -4.68 ps in sign-off (the core reset into a clock gate enable)
+     - met
+     - met
+     - 0
+     - 0 after the ECO's reroute
+     - 28,242 synthesized, 33,945 final
+     - 64.7% final
+   * - partition, ECO rerouting the touched nets
+     - b418158
+     - hpt_lane
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +1.3 ps in sign-off
+     - met
+     - +10.0 ps at FF in both modes
+     - 0
+     - 0 after the ECO's reroute of 363 nets
+     - 28,242 synthesized, 33,944 final
+     - 65.2% final
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -340,3 +362,9 @@ Records of the runs that decided something:
 - ``2026-12-25-eco-incremental.rst``: why a reroute of the touched nets alone
   failed in the ECO stage (the extraction before the repairs), and the top's
   ECO with only those nets routed again.
+- ``2026-12-25-partition-signoff.rst``: the partition on the flow of commit
+  b418158, the reset path that the whole reroute lost, and its passing
+  sign-off run.
+- ``2026-12-25-top-ports-hold-clock.rst``: port buffers over the partitions,
+  scan shift hold on the lane inputs, and the core_clk trunk and memory
+  clocks at the top.

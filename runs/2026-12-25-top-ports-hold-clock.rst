@@ -1,0 +1,88 @@
+Top: port buffers, scan shift hold and the core_clk trunk
+=========================================================
+
+The top's sign-off run of commit 2c7b4ab left three classes open that come
+from the top's own flow: 237 ports with no buffer, hold in ``shift`` on lane
+inputs, and a core_clk tree whose latest sinks stood within a few
+picoseconds of the 595 ps insertion limit once the partition's own 347 ps
+were added.
+This record covers the fixes, judged on trial builds of the top on the
+partition built on the flow of commit 9a429dc (worktree, top stages run
+directly), and the build on main that followed.
+
+Port buffers
+------------
+
+The placement stage removed the buffer of every port whose pin lies over a
+partition, since no row stands by those pins: the lane pins under the south
+row, the partitions' scan pins and the core reset over the north row.
+Sign-off's ``electrical`` check wants a buffer at every port that switches.
+The buffer is now kept and moved to the mean position of the pins that it
+serves, which for these ports are partition pins on the edge that faces the
+central channel, and the legalizer puts it in the channel's rows.
+The port's own wire crosses the partition::
+
+    place: 405 port buffers over the partitions moved to the pins that they serve
+
+Scan shift hold
+---------------
+
+A lane input's shift budget counts from the lane clock's edge at the top's
+pin, because the top has no register of a lane clock of its own, and the
+partition's hold arc at ``lane_data`` asks for the data 130 to 180 ps after
+that edge.
+The flow repaired hold in ``func`` alone until the ECO stage, where the
+shift repair put about 600 buffers on wires over the south row and stopped.
+On the tree database of the first trial, read with the shift constraints
+alone, exactly the 128 lane inputs missed, by 21 to 62 ps at FF.
+
+A shift repair inside the top's global route session ran for 15 minutes
+without one move, so it was moved to the tree stage, after the functional
+repair, with ``HB4xp67_ASAP7_75t_R`` allowed for it alone (34 ps at FF
+against 13 ps for a BUFx2).
+With a 20 ps margin the repair also took every scan path between 10 and
+20 ps, 2,257 buffers for 2,787 endpoints; with the functional pass's 10 ps
+it took 243 buffers and 115 resizes for the 128 lane inputs.
+At global route three lane 7 inputs were left at -13.9 ps, for the ECO
+stage.
+
+core_clk trunk and memory clocks
+--------------------------------
+
+The entry buffer meant for the core_clk pin stood over the north row and was
+legalized into the central channel, where a repeater and the trunk root
+followed it: 40 ps before the root.
+The trunk root now stands in the channel below the pin and takes the port's
+wire itself.
+The memory clock buffers (BUFx6f, on the input of the nearest leaf) were the
+bank region's latest sinks, because a memory clock pin takes about 25 fF.
+Fed from one level higher in the tree they slowed that level's leaves by 15
+to 20 ps; a BUFx12f on the leaf's input was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, SS, placement parasitics
+     - partition pins
+     - latest top group
+     - top groups
+   * - entry buffer at the pin (first trial)
+     - 240 to 244 ps
+     - 620.9 ps
+     - 570.7 to 620.9 ps
+   * - trunk root in the channel
+     - about 216 ps
+     - 593.9 ps (memory clock buffers)
+     - 543.7 to 593.9 ps
+   * - memory buffers one level up
+     - about 216 ps
+     - 604.1 ps (bank leaves)
+     - 549.9 to 604.1 ps
+   * - memory buffers BUFx12f
+     - about 216 ps
+     - 589.7 ps
+     - 544.9 to 589.7 ps
+
+With the partition's registers at 325.2 to 366.8 ps behind its pin, the tree
+stage estimate puts every core_clk sink of both levels between about 541 and
+590 ps.
