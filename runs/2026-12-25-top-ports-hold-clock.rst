@@ -86,3 +86,53 @@ to 20 ps; a BUFx12f on the leaf's input was kept.
 With the partition's registers at 325.2 to 366.8 ps behind its pin, the tree
 stage estimate puts every core_clk sink of both levels between about 541 and
 590 ps.
+
+Build on main
+-------------
+
+The top of commit b418158 on the partition of the same commit, which signs
+off (``2026-12-25-partition-signoff.rst``), was built by make from
+synthesis.
+The tree stage put the top's groups at 540.0 to 584.4 ps on estimated wires.
+Global route met setup (+14.7 ps) and hold (+10.0 ps) with no overflow; the
+shift hold repair of the tree stage left 14 lane inputs at -29.4 ps or
+better.
+The detailed route ended clean, and the ECO stage repaired 83 slew, 79 hold,
+9 setup and 22 shift hold endpoints and routed its 486 touched nets again in
+22.5 minutes at 8 threads, clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, whole sign-off run
+     - top of 2c7b4ab (layout and timing checks)
+     - top of b418158
+   * - setup, every mode and corner
+     - met, worst +9.0 ps
+     - met
+   * - hold in ``shift`` at FF
+     - -41.3 ps on 14 lane inputs
+     - -5.0 ps on 2 lane inputs
+   * - ports without a buffer
+     - 237
+     - 0
+   * - slew over 320 ps at SS
+     - 26 pins, worst 381.8 ps
+     - 49 pins, worst 459.7 ps
+   * - core_clk across both levels (own script)
+     - 449.3 to 592.3 ps, 143.0 ps of skew (partition of 762cc6b)
+     - 472.1 to 590.4 ps, 118.4 ps of skew
+   * - router violations
+     - 0
+     - 0
+
+The port buffers now pass, and their price is the slew figure: 28 of the 49
+pins are the inputs of the scan ports' buffers or the outputs that drive
+them, each with about 105 um of wire between a pin over the north row and a
+buffer in the central channel, with repair and hold buffers on the same
+wires.
+The clock tree's skew comes from the top's own sinks arriving after the
+partitions' registers once routed: the tree stage balances to the partition's
+latency report (346.9 ps mean) on estimated wires, while sign-off puts the
+partition's registers at 320.1 ps behind its pin and the routed trunk came
+out faster than its estimate.

@@ -321,6 +321,18 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 0 after the ECO's reroute of 363 nets
      - 28,242 synthesized, 33,944 final
      - 65.2% final
+   * - top on the signed-off partition
+     - b418158
+     - hpt_top
+     - GDS and whole sign-off
+     - +14.7 ps at global route, met in sign-off
+     - met
+     - +10.0 ps at global route; in sign-off shift -5.0 ps at FF on 2 lane
+       inputs
+     - 0
+     - 0 after the ECO's reroute of 486 nets
+     - 16,536 synthesized, 21,430 final
+     - 52.2% of both levels placed
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan

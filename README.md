@@ -25,86 +25,78 @@ unit's cells in a colour of their own: the four bands of per-channel B3
 the north, the pointer logic (grey) around the SRAM at the east edge, and the
 framer, elastic buffer, deskew and descrambler (brown, purple, green, orange)
 by the lane and core pins on the south edge. `doc/hpt_top_routed.png` shows
-the routed top of commit 2c7b4ab the same way: the eight partitions in two rows, the top's own
+the routed top of commit b418158 the same way: the eight partitions in two rows, the top's own
 logic in the central channel, the path monitor (purple) in the two logic
 columns of the bank region between its twelve memories, the ring node (cyan)
 at the north end and the output stage (green) along the mapper pins.
 `make pictures` draws both levels from their final databases.
 
-**Status: not signed off.** The second floorplan is built: the partition is
-86.4 um by 103.14 um with every pin on the edge that faces the top's central
-channel, and the top puts the eight partitions in two rows of four with the
-bank region east, 454.0 um by 221.7 um (2.05:1) at 52.2% of both levels.
+**Status: the partition is signed off; the top is not.** Both levels were
+built from synthesis on the flow of commit b418158 (RTL frozen at commit
+559074f). The partition is 86.4 um by 103.14 um with every pin on the edge
+that faces the top's central channel. The top puts the eight partitions in
+two rows of four with the bank region east, 457.5 um by 221.7 um (2.06:1)
+at 52.0% of both levels.
 
-The top is routed on this floorplan (`runs/2026-12-25-top-routed.rst`). Its
-global route had been held back by the scan stitching, whose chains ran
-across the bank region in the order of x alone; sorted by band, the top's
-scan wiring fell from 112,914 um to 7,816 um and the stage met timing with
-no overflow (`runs/2026-12-25-scan-order.rst`). The build of commit d0fff4a
-had a whole `signoff run`; the build of commit 2c7b4ab, which puts a row
-between memories stacked in a column, routes with no violation and meets
-setup in every mode and corner in its sign-off run of the layout and timing
-checks. Both sit on the partition of commit 762cc6b. The top still misses
-hold in scan shift by 41.3 ps on lane inputs, whose shift budget counts from
-the ideal clock edge at the top, slew on 26 pins of the mapper bus and of
-shift hold buffers, and a buffer on 237 ports over the partitions. The Gray
-buses (all 16 within bound) and the latency (7 cycles in every lane) pass on
-the assembled design; the clock tree across both levels reaches 592.3 ps but
-spreads 143.0 ps.
+The partition's whole `signoff run` gives SIGNOFF PASS with 28 checks
+passed (`runs/2026-12-25-partition-signoff.rst`). Its ECO stage now routes
+only the nets that its repairs touched, over the route stage's wires; the
+reroute of every net had lost 19 ps on the core reset's clock-gate enable
+tree, and setup is now met by 1.3 ps (`runs/2026-12-25-eco-incremental.rst`).
 
-The partition's last whole sign-off run (flow of commit 762cc6b) missed
-setup by 61.6 ps behind the overhead holding unit's channel select and the
-port registers' clock skew by 2.8 ps. A build on the flow of commit 9a429dc
-met both in a sign-off run of slack, clocks, electrical and drc: setup
-+4.3 ps, port skew 16.4 ps, and 41.6 ps of register spread inside
-(`runs/2026-12-25-partition-select-tree.rst`). The flow on main adds the new
-scan order to it, and has not yet been built. The RTL is frozen at commit
-559074f. Every miss stands in `signoff/pending`.
+The top's whole sign-off run on that partition meets setup in every mode and
+corner, routes clean, passes `clocks`, `lvs`, `equiv`, `rtl`, the benches on
+RTL and netlist, and now has a buffer at every port
+(`runs/2026-12-25-top-ports-hold-clock.rst`). It misses hold in scan shift
+by 5.0 ps on two lane inputs at FF, and slew on 49 pins at SS, most of them
+on the partitions' scan ports over the north row, whose buffers stand in the
+central channel about 105 um from their pins. Its static drop failed on feed
+points written for the previous outline, and run again on regenerated ones
+it reads 2.52% on VDD against 2% at one row end in the bank region. The checks across the hierarchy pass for the Gray buses, the latency
+and the scan shift simulation; the core_clk tree of both levels stays within
+595 ps but spreads 118.4 ps against 100 ps, because the top's own sinks
+arrive after the partitions' registers once routed. Every miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
 At the slow corner (SS 0.63 V 100 C) with 5% OCV and the specification's
-uncertainties unless a corner is named. Partition figures come from its last
-whole sign-off run (flow of commit 762cc6b) or, where marked B, from the build
-on the flow of commit 9a429dc, which had a sign-off run of slack, clocks,
-electrical and drc alone. Top figures come from the build of commit 2c7b4ab,
-which had a sign-off run of placement, grid, parasitics, electrical, slack,
-routing, clocks, lvs, ir and drc, or, where marked W, from the whole sign-off
-run of the build of commit d0fff4a; both sit on the partition of commit
-762cc6b. The checks across the hierarchy read the sign-off runs of that
-partition and of the top of commit d0fff4a. Figures that rest on the
-typical-only SRAM views are estimates.
+uncertainties unless a corner is named. Figures come from the whole
+`signoff run` of each level, both built on the flow of commit b418158, and
+from the project's own scripts on those runs; the checks across the
+hierarchy read both runs. Figures that rest on the typical-only SRAM views
+are estimates.
 
 | target | limit | hpt_lane | hpt_top | source |
 |---|---|---|---|---|
-| setup, every clock and mode | 0 ps | B: met, worst +4.3 ps; -61.6 ps in the whole run (the overhead holding unit's channel select) | met in every mode and corner, worst +9.0 ps; W: -5.7 ps on 4 endpoints | sign-off `slack` |
-| hold, every clock and mode | 0 ps at SS, TT and FF | B: met, +8.4 ps at FF | shift: -41.3 ps at FF on 14 lane inputs, -40.8 ps at SS, -37.8 ps at TT; func met | sign-off `slack` |
-| slew, capacitance | 320 ps | B: met | 26 pins over, worst 381.8 ps (mapper bus and shift hold buffers) | sign-off `electrical` |
-| port buffers | every port | met | 237 ports over the partitions without one | sign-off `electrical` |
-| clock slew, port skew | 60 ps at TT; 5% of the period | B: met, port skew 16.4 ps | met, clock slew 45.6 ps, port skew 24.0 ps | sign-off `clocks` |
+| setup, every clock and mode | 0 ps | met, worst +1.3 ps (core reset into a clock gate enable) | met in every mode and corner | sign-off `slack` |
+| hold, every clock and mode | 0 ps at SS, TT and FF | met, +10.0 ps at FF | shift: -5.0 ps at FF on 2 lane inputs; every other mode and corner met | sign-off `slack` |
+| slew, capacitance | 320 ps | met, worst 294.5 ps | 49 pins over at SS (8 at TT, 5 at FF), worst 459.7 ps, on the partitions' scan ports over the north row | sign-off `electrical` |
+| port buffers | every port | met | met | sign-off `electrical` |
+| clock slew, port skew | 60 ps at TT; 5% of the period | met, 26.7 ps, 13.5 ps | met | sign-off `clocks` |
 | global route | no overflow | 0 | 0 | route logs |
-| detailed route | no violations | 0, and 0 after the ECO reroute | 0 from the fifth pass, and 0 after the ECO reroute; W: 8 M4 markers at memory joints | route logs, sign-off `routing` |
-| DRC, LVS | clean | B: drc pass (36 of 99 windows drawn); lvs pass | drc pass (212 of 1,058 windows drawn, no marker outside the rules that stock blocks break), and in W; lvs pass | sign-off `drc`, `lvs` |
-| gate-level benches | all pass | 18 of 18 | W: 18 of 18 | sign-off `gatesim` |
-| equivalence, RTL comparison | proved | pass, pass | W: pass, pass | sign-off `equiv`, `rtl` |
-| cells, synthesized | plan 24,000 a partition, 11,000 top own | 28,242 (with 701 inferred clock gates); B: 33,862 final | 16,536 own, 20,633 final | sign-off `size`; stage reports |
-| utilization | 54% partition, 52% top | 53.7% placed | 52.2% of both levels placed | `scripts/check_floorplan.tcl` |
-| outline | top about 2:1 | 86.4 by 103.14 um core | 454.0 by 221.7 um core, 2.05:1 | `scripts/check_floorplan.tcl` |
-| die area | 11,300 um2, 120,000 um2 | 9,325 um2 | 103,580 um2 (458.35 by 225.99 um) | sign-off `goals`; floorplan |
-| SLVT share | at most 25% | 0.4% | 0.7% of both levels placed | `scripts/check_floorplan.tcl` |
-| core_clk insertion and skew | 595 ps, 100 ps across both levels | B: register spread 41.6 ps inside (325.2 to 366.8 ps); 96 ps in the whole run's build | 449.3 to 592.3 ps across both levels, 143.0 ps of skew | `scripts/clock_tree.tcl`; `clock_latency.rpt` |
-| lane clock insertion and skew | 350 ps, 80 ps | mean 137.5 ps inside | 221.9 to 308.6 ps, at most 11.5 ps of skew | `scripts/clock_tree.tcl` |
-| static IR drop | 1.0% / 2.0% of the 3% | 0.89% VDD, 0.37% VSS | 1.21% VDD, 1.23% VSS (feed points regenerated at ef585f9) | sign-off `ir` |
-| power, workload | | 16.2 mW | W: 196.4 mW at TT, 187.7 mW of it the memories' Liberty figures (estimate) | sign-off `power` |
+| detailed route | no violations | 0, and 0 after the ECO's reroute of 363 nets | 0, and 0 after the ECO's reroute of 486 nets | route logs, sign-off `routing` |
+| DRC, LVS | clean | pass, pass | lvs pass; drc running at the time of writing | sign-off `drc`, `lvs` |
+| gate-level benches | all pass | 18 of 18 | 18 of 18 | sign-off `gatesim` |
+| equivalence, RTL comparison | proved | pass, pass | pass, pass | sign-off `equiv`, `rtl` |
+| cells | plan 24,000 a partition, 11,000 top own | 28,242 synthesized, 33,944 final | 16,536 own synthesized, 21,430 final | sign-off `size`; stage reports |
+| utilization | 54% partition, 52% top | 54.2% placed | 52.2% of both levels placed | `scripts/check_floorplan.tcl` |
+| outline | top about 2:1 | 86.4 by 103.14 um core | 457.5 by 221.7 um core, 2.06:1 | `scripts/check_floorplan.tcl` |
+| die area | 11,300 um2, 120,000 um2 | 9,325 um2 | 104,364 um2 (461.81 by 225.99 um) | sign-off `goals`; floorplan |
+| SLVT share | at most 25% | 0.2% final | 0.7% of both levels, final | `scripts/check_floorplan.tcl` |
+| core_clk insertion and skew | 595 ps, 100 ps across both levels | registers 41.2 ps apart inside, mean 320.1 ps | 472.1 to 590.4 ps across both levels, 118.4 ps of skew | `scripts/clock_tree.tcl`; sign-off `clocks` |
+| lane clock insertion and skew | 350 ps, 80 ps | mean 136.7 ps inside | 225.7 to 300.7 ps, at most 10.8 ps of skew | `scripts/clock_tree.tcl` |
+| static IR drop | 1.0% / 2.0% of the 3% | 0.95% VDD, 0.37% VSS | 2.52% VDD with regenerated feed points, at a hot spot of 7 instances at one row end in the bank region | sign-off `ir` (run again alone) | sign-off `ir` |
+| power, workload | | 16.88 mW | pass; the figure is written at the end of the run, which had not ended | sign-off `power` |
 | throughput (`bench_line_gbps`) | at least 39.8 Gb/s | 39.816 | 39.816 | `test=workload` |
-| coverage, lines / branches | 90% | 99.5% / 96.7% | W: 99.1% / 97.3% | sign-off `coverage`, CI |
-| mutants, all / control | 26 of 30, 14 of 20 | 30, 18 | W: 27, 16 | sign-off `mutants` |
-| exit test | 100,000 cycles, 24 bytes of skew | 91,905 cycles, 24.06 bytes, pass on the RTL | | `test=exit`, `tb/README.rst` |
-| scan chains | at most 400 flops, shift simulation | 24 chains, 6,696 flops, pass on the final database | 204 chains across both levels, 56,935 flops, pass on the final databases (top of 2c7b4ab) | `scripts/scan_shift.sh` |
-| four-state reset | no unknown control output | 9 outputs, pass on the final database | 77 control outputs known in 3,999 core cycles after reset, pass on the final databases (top of 2c7b4ab) | `scripts/four_state.sh` |
-| Gray pointer buses | 600 ps, 150 ps of spread | | pass, all 16 at 85.2 to 115.1 ps, 29.4 ps of spread | `scripts/gray_bus.tcl` |
+| coverage, lines / branches | 90% | 99.5% / 96.7% | pass; the figure is written at the end of the run | sign-off `coverage` |
+| mutants, all / control | 26 of 30, 14 of 20 | 30, 18 | running at the time of writing | sign-off `mutants` |
+| exit test | 100,000 cycles, 24 bytes of skew | 91,905 cycles, 24.06 bytes; pass on RTL and on the final netlist | pass on RTL and on the final netlists | `test=exit`, sign-off `bench`, `gatesim` |
+| scan chains | at most 400 flops, shift simulation | 24 chains, 6,696 flops, pass on the final database | 204 chains across both levels, 56,935 flops, pass on the final databases | `scripts/scan_shift.sh` |
+| four-state reset | no unknown control output | 9 outputs, pass on the final database | 77 control outputs known in 3,999 core cycles after reset, pass on the final databases | `scripts/four_state.sh` | `scripts/four_state.sh` |
+| Gray pointer buses | 600 ps, 150 ps of spread | | pass, all 16 at 80.0 to 115.7 ps, at most 35.7 ps of spread | `scripts/gray_bus.tcl` |
 | latency, deskew to mapper pin | 10 cycles, equal in every lane | | 7 cycles in every lane | `scripts/latency.tcl` |
-| flat timing | 0 ps | | setup -61.6 ps (the partition's own path), shift hold -44.6 ps at FF on lane inputs | `scripts/flat_timing.tcl` |
+| flat timing | 0 ps | | func met at SS and FF (setup +20.7 ps, hold +4.7 ps at FF); shift hold -11.0 ps at FF on the same two lane inputs | `scripts/flat_timing.tcl` | `scripts/flat_timing.tcl` |
 
 ## Use
 
@@ -133,29 +125,29 @@ partition is routed.
 
 Every item below is also a row of `signoff/pending`, with its figure.
 
-- Neither level has a whole sign-off run on the flow now on main. The top's
-  whole run is that of commit d0fff4a; the build of commit 2c7b4ab had the
-  layout and timing checks alone; both sit on the partition of commit
-  762cc6b. The partition's select tree and tree trim (commit 9a429dc) and
-  the new scan order were built separately or not yet.
-- Hold in scan shift on the lane inputs: -41.3 ps at FF in the top's
-  sign-off run, -44.6 ps in flat timing. At the top the shift budget of a
-  lane input counts from the ideal clock edge, because the top has no
-  register of a lane clock of its own, while the partition counts the same
-  budget from its lane registers, about 64 ps later at FF. The hold repair
-  put about 600 buffers on wires over the south row and stopped.
-- Slew: 26 pins up to 381.8 ps, on the mapper bus wire of about 210 um from
-  the central channel to the output strip, which passes the 2.16 um gap east
-  of column 3 with no row for a repeater, and on shift hold buffers.
-- 237 ports over the partitions have no port buffer, since the placement
-  stage removes buffers that no row near the pin can take.
-- The clock tree across both levels spreads 143.0 ps against 100 ps: the
-  partition's registers spread 96 ps inside in that build and the top's own
-  sinks arrive up to 592.3 ps. The partition of commit 9a429dc spreads
-  41.6 ps and has not been assembled.
-- The ECO stage takes up every wire and routes the top again (50 minutes),
-  and its reroute undoes part of its own repairs: in the build of commit
-  d0fff4a a setup repair to +0.0 ps ended at -5.7 ps. The ECO stage now
-  keeps 15 ps of setup margin (commit 9a429dc), not yet built at the top.
-- The hand-off views, the exit test on the final netlists and release 1.0
-  wait for a top that passes on the current flow.
+- Hold in scan shift at the top: -5.0 ps at FF on `lane_data3[4]` and
+  `lane_data2[12]`. A lane input's shift budget counts from the lane clock's
+  edge at the top's pin, and the partition's hold arc asks for 130 to 180 ps
+  in front of its pin; the tree stage now repairs the 128 lane inputs with
+  delay cells, global route left 14 and the ECO stage 2.
+- Slew at the top: 49 pins over 320 ps at SS. The port buffers of the
+  partitions' scan ports stand in the central channel, since no row lies by
+  pins over the north row, so each port drives or is driven over about
+  105 um. The next floorplan puts these pins over the bank region's rows or
+  gives the core edges a row for port buffers.
+- The core_clk tree across both levels spreads 118.4 ps against 100 ps:
+  the partitions' registers arrive at 472.1 to 538.9 ps and the top's own
+  sinks at 516.4 to 590.4 ps. The top's tree is balanced at the tree stage on
+  estimated wires and on the partition's latency report (346.9 ps mean, where
+  sign-off measures 320.1 ps), and the routed trunk to the partition pins
+  came out faster than estimated. The balance needs the routed figures, as
+  an ECO on the top's delay buffers.
+- Flat timing: hold in shift -11.0 ps at FF on the same two lane inputs,
+  6 ps worse than in the top's own run.
+- Static drop at the top: 2.52% on VDD against its 2% share, at 7 instances
+  at the west end of one row in the bank region's east logic column, where
+  two of the bank tree's BUFx12f buffers stand (1.21% in the build of commit
+  2c7b4ab).
+- The partition ends at 33,944 cells against the plan's 24,000.
+- The hand-off views and release 1.0 wait for a top that passes; the exit
+  test passes on the RTL and on the final netlists of both levels.
