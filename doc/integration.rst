@@ -37,31 +37,40 @@ The west and east edges carry no pins.
      - 88.56 um by 105.30 um
      - partition sign-off
    * - top core
-     - 454.0 um by 221.7 um, 2.05:1, 52.0% of the cells and memories of
-       both levels
-     - top floorplan run of commit 92daeed
+     - 457.488 um by 221.670 um, 2.06:1, 52.0% of the cells and memories
+       of both levels
+     - top floorplan run
    * - top die
-     - 458.35 um by 225.99 um
-     - top floorplan run of commit 92daeed
+     - 461.81 um by 225.99 um
+     - top floorplan run
    * - central channel
      - 11.07 um
-     - top floorplan run of commit 92daeed
+     - top floorplan run
    * - partition columns
      - 4 on a pitch of 90.72 um, with gaps of 2.16 um
-     - top floorplan run of commit 92daeed
+     - top floorplan run
+   * - bank region
+     - 96.8 um wide
+     - top floorplan run
+   * - cells and memories of both levels, share of the top core
+     - 52.2% placed, 59.8% in the final database
+     - own checks
 
-The block is not signed off.
-Its open items are listed at the end of these notes.
+The partition signs off.
+The block is not signed off, and its open items are listed at the end of
+these notes.
 
 Measured figures
 ----------------
 
 Each measured figure below names the run in the table that made it.
 The RTL is that of commit 559074f in every run.
-The partition was built with the flow of commit 939a93a, its second build
-on the two-row floorplan, and its whole sign-off run ran at commit 95e48ba.
-The top is built on that partition's views, and its figures are given as
-measured at sign-off of the top.
+Both levels were built from synthesis with the flow of commit b418158, the
+top on the views of that partition build.
+The top's whole sign-off run had not ended when these notes were written,
+so no report of it exists yet.
+Its figures are taken from its progress log and from the folders of the
+checks that had ended.
 Figures that rest on the typical-only memory models are estimates.
 
 .. list-table:: Runs quoted
@@ -72,27 +81,36 @@ Figures that rest on the typical-only memory models are estimates.
      - what ran
      - commit
    * - partition sign-off
-     - ``signoff run`` of ``hpt_lane``, every check, on the second
-       partition build of the two-row floorplan
-     - 95e48ba, partition built at 939a93a
+     - ``signoff run`` of ``hpt_lane``, every check: SIGNOFF PASS, 28
+       checks passed
+     - b418158
    * - top sign-off
      - ``signoff run`` of ``hpt_top``, every check, on the views of the
-       partition rebuilt at 762cc6b
-     - d0fff4a
-   * - top layout sign-off
-     - ``signoff run`` of ``hpt_top``, the layout and timing checks alone,
-       on the same partition, with a row between stacked memories
-     - 2c7b4ab
+       partition above. It had not ended when these notes were written:
+       ``mutants`` and ``drc`` were still running and no report had been
+       written. Its ``ir`` check failed on feed points written for the
+       previous outline.
+     - b418158
+   * - top static drop
+     - ``signoff run --only ir`` of ``hpt_top`` on the same database, with
+       the feed points regenerated from this floorplan
+     - b418158
+   * - partition build
+     - the clock latency report of the partition's final stage, which the
+       top's tree is balanced on
+     - b418158
    * - own checks
      - the clock-tree, Gray-bus, latency and flat-timing scripts on the
-       netlists and SPEF of the partition rebuilt at 762cc6b and the top
-       sign-off
-     - d0fff4a
+       netlists and SPEF of the two sign-off runs, and the floorplan script
+       on both levels' placed and final databases
+     - b418158
    * - scan shift
      - the scan shift and four-state simulations on the final databases of
-       the top of 2c7b4ab and the partition rebuilt at 762cc6b: 204 chains
-       and 56,935 flops shift, 77 control outputs are known after reset
-     - 2c7b4ab
+       both levels
+     - b418158
+   * - top floorplan run
+     - the floorplan stage of the top
+     - b418158
 
 Hand-off views
 ==============
@@ -233,8 +251,9 @@ column's buffer.
 The top's own sinks are grouped in regions beside each column and in the
 bank region, each with a root of its own.
 Delay buffers align them to the partitions' flops, which count at the
-partition pin plus the middle of the partition's earliest and latest
-arrivals (run record *Two-row build of both levels*).
+partition pin plus the middle of the earliest and latest arrivals in the
+partition's clock latency report.
+The tree is balanced on estimated wires.
 Each lane clock is a bare wire at the top.
 
 .. list-table:: Insertion delay from the pin, late arrival at the slow corner with 5% OCV
@@ -247,30 +266,34 @@ Each lane clock is a bare wire at the top.
      - limit
      - run
    * - ``core_clk``, top's own flops and memories
-     - not measured
+     - 516.4 to 590.4 ps
      -
      - 595 ps
      - own checks
    * - ``core_clk``, partitions' flops and memories
-     - not measured
+     - 472.1 to 538.9 ps
      -
      - 595 ps
      - own checks
    * - ``core_clk``, both levels
-     - not measured
-     - not measured
+     - 472.1 to 590.4 ps
+     - 118.4 ps
      - 595 ps, 100 ps
      - own checks
    * - each lane clock
-     - not measured
-     - not measured
+     - 225.7 to 300.7 ps
+     - at most 10.8 ps
      - 350 ps, 80 ps
      - own checks
    * - ``ring_clk``
-     - not measured
-     - not measured
+     - 96.0 to 104.1 ps
+     - 8.1 ps
      - none
      - own checks
+
+The partitions of the west columns (``u_lane0`` to ``u_lane3``) take
+``core_clk`` at 472.1 to 519.9 ps and those of the east columns at 491.0 to
+538.9 ps (own checks).
 
 Inside the partition, counted from its own pins, the clocks reach the
 partition's registers and memory as follows (partition sign-off).
@@ -285,26 +308,28 @@ partition's registers and memory as follows (partition sign-off).
      - fast
      - port registers at the slow corner
    * - ``core_clk``
-     - 299.0 ps
-     - 217.7 ps
-     - 173.4 ps
-     - 983, within 42.8 ps of the mean against 47.1 ps
+     - 320.1 ps
+     - 232.7 ps
+     - 184.7 ps
+     - 987, within 13.5 ps of the mean against 47.1 ps
    * - ``lane_clk``
-     - 128.5 ps
-     - 92.9 ps
-     - 73.9 ps
-     - 18, within 6.3 ps of the mean against 160.8 ps
+     - 136.7 ps
+     - 98.8 ps
+     - 78.4 ps
+     - 17, within 1.1 ps of the mean against 160.8 ps
 
-The same run reports 67.3 ps of clock skew and at most 25.4 ps of clock
-slew at the typical corner against 60 ps, over 6,697 clock pins.
-On the final database of the same partition build, with its SPEF read back,
-``core_clk`` reaches the flops and the memory at 279.0 to 359.1 ps and
-``lane_clk`` at 124.2 to 154.6 ps (run record *Two-row build of both
-levels*).
-The partition's ``core_clk`` tree therefore arrives later and spreads wider
-than its budget of 250 ps and 60 ps in the specification.
-Whether the block meets 595 ps and 100 ps across both levels is measured at
-sign-off of the top, in the table above.
+The same run puts the registers at 301.0 to 342.2 ps at the slow corner, so
+41.2 ps of clock skew, and reports at most 26.7 ps of clock slew at the
+typical corner against 60 ps, over 6,697 clock pins.
+The partition's final stage, with its SPEF read back, reports ``core_clk``
+at its flops and memory at 323.4 to 368.6 ps, with a mean of 346.9 ps, and
+``lane_clk`` at 143.4 to 154.0 ps (partition build).
+This report is the one that the top's tree is balanced on, and it stands
+about 27 ps later than the sign-off figures.
+The partition's ``core_clk`` tree arrives later than its budget of 250 ps
+in the specification and spreads less than its 60 ps.
+Whether the block meets 595 ps and 100 ps across both levels is measured
+by the clock-tree script, in the table above.
 
 Port budgets
 ------------
@@ -360,24 +385,26 @@ arrival.
      - run
    * - mean ``core_clk`` arrival at the top's registers, slow, typical,
        fast
-     - not measured
+     - 522.5 ps, 399.9 ps, 331.2 ps
      - top sign-off
    * - mean ``ring_clk`` arrival at the top's registers, slow, typical,
        fast
-     - not measured
+     - 91.7 ps, 68.0 ps, 55.9 ps
      - top sign-off
    * - ``core_clk`` port registers, spread from the mean against 47.1 ps
        (5% of the period)
-     - not measured
+     - 109 registers, within 30.0 ps at the slow corner and 34.5 ps at
+       the fast corner
      - top sign-off
    * - ``ring_clk`` port registers, spread from the mean
-     - not measured
+     - 41 registers, within 3.7 ps at the slow corner
      - top sign-off
 
+The ``clocks`` check of the top passed.
 The lane clocks reach no register of the top's own, so the top's sign-off
 gives no mean arrival for them.
 Inside the partition the lane inputs count from the mean ``lane_clk``
-arrival at its registers, 128.5 ps at the slow corner (partition sign-off).
+arrival at its registers, 136.7 ps at the slow corner (partition sign-off).
 
 The chip's clock network must provide the following.
 
@@ -501,19 +528,19 @@ Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``.
      - run
    * - 24\ *p*
      - ``lane_clk``\ *p* in ``u_lane``\ *p*
-     - not measured
+     - 301
      - scan shift
    * - 24\ *p* + 1 to 24\ *p* + 23
      - ``core_clk`` in ``u_lane``\ *p*
-     - not measured
+     - 279, and 257 on chain 24\ *p* + 23
      - scan shift
    * - 192
      - ``ring_clk``
-     - not measured
+     - 103
      - scan shift
    * - 193 to 203
      - ``core_clk``, top
-     - not measured
+     - 297, and 294 on chain 203
      - scan shift
 
 .. list-table:: Scan results
@@ -524,10 +551,15 @@ Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``.
      - value
      - run
    * - flops on the 204 chains
-     - not measured
+     - 56,935
      - scan shift
    * - shift through every chain at both levels
-     - not measured
+     - pass, the partition's 24 chains (6,696 flops) on its own database
+       and all 204 chains on the top's
+     - scan shift
+   * - control outputs known within 3,999 core cycles after reset
+       (four-state simulation)
+     - 9 of the partition, 77 of the top, pass
      - scan shift
 
 .. list-table:: Test controls
@@ -594,24 +626,36 @@ hold.
      - share
      - run
    * - ``hpt_lane``
-     - 0.557%
-     - 0.435%
+     - 0.95%
+     - 0.37%
      - 1.0%
      - partition sign-off
    * - ``hpt_top``
-     - not measured
-     - not measured
+     - 2.52%
+     - 1.59%
      - 2.0%
-     - top sign-off
+     - top static drop
    * - sum
-     - not measured
-     - not measured
+     - 3.47%
+     - 1.96%
      - 3%
-     - both sign-off runs
+     - partition sign-off, top static drop
 
-The partition's worst VDD drop is at one of the clock buffers of its
-memory, and its worst VSS drop at a buffer of the register clock tree
-(partition sign-off).
+The partition's worst VDD drop (6.67 mV) is at the clock buffer of its
+memory, and its worst VSS drop at the pointer memory itself (partition
+sign-off).
+The top's worst drops are at two ``BUFx12f`` buffers of the bank region's
+clock tree, ``clkbuf_3_6_0_clock_bank_root_out`` and
+``clkbuf_3_7_0_clock_bank_root_out``, which stand back to back on one rail
+at the west end of two adjacent rows in the bank region (17.6 mV on VDD and
+11.2 mV on VSS, top static drop).
+Only 7 instances, all within 2 um of these buffers (435.2 um to 437.0 um,
+145.0 um above the die's south edge), are over 2% on VDD.
+The top's VDD drop is over its 2% share, so the sum is over 3%.
+The whole sign-off run had analysed the top with feed points written for the
+previous outline (462 on VDD, 420 on VSS) and gave 2.64% on VDD and 1.70% on
+VSS.
+The rerun with the points of this floorplan (483 and 440) changed little.
 The top's analysis loads each partition with its full workload power at its
 M6 to M7 connections, and each memory with the specification's figure.
 
@@ -623,14 +667,23 @@ M6 to M7 connections, and each memory with the specification's figure.
      - power
      - run
    * - one ``hpt_lane``, its memory included
-     - 16.19 mW (estimate)
+     - 16.88 mW (estimate)
      - partition sign-off
+   * - the top's own cells and memories
+     - 44.7 mW (estimate)
+     - top sign-off
    * - whole block, eight partitions included
-     - not measured
+     - about 179.8 mW (estimate)
      - top sign-off
 
-Of the partition's 16.19 mW, sign-off counts 7.05 mW in the memory and
-4.30 mW in the clock network.
+Of the partition's 16.88 mW, sign-off counts 7.05 mW in the memory and
+4.77 mW in the clock network.
+The top's ``power`` check passed, but its total had not been reported when
+these notes were written.
+The figure for the top's own cells and memories is the sum of that check's
+table of instances, 35.9 mW of it in the twelve memories.
+The check counts each partition with the 16.88 mW of its own run, and the
+whole block's figure adds eight of these.
 The memory's power is only what its Liberty model and the specification's
 figure give, and the activity comes from a run without cell delays, so
 glitch power is left out.
@@ -663,20 +716,21 @@ for the north and the south row end on the same channel.
    * - setup slack of the partition's outputs, the alignment status
        among them, at the slow corner within their output budgets
      - 0
-     - +324.2 ps (worst output, ``align_level[2]``)
+     - +368.1 ps (worst output, ``align_level[1]``)
      - partition sign-off
    * - top setup slack at the slow corner on the alignment paths
      - 0
-     - met, as is every setup path of the top
-     - top layout sign-off
+     - +184.3 ps (into ``u_alignment_control.advance``). Every setup path
+       of the top meets, the worst at +31.7 ps.
+     - top sign-off
    * - flat setup slack at the slow corner on the alignment status path
      - 0
-     - not reported on its own; the worst ``core_clk`` path of the flat run
-       is the partition's snapshot path (-61.6 ps)
+     - not reported on its own. Every ``core_clk`` path of the flat run
+       meets, the worst at +20.7 ps.
      - own checks
 
-The top meets setup on the loop; the risk stays open until the flat timing
-run meets on both levels, which the partition's own setup miss prevents.
+The loop meets setup in ``func`` at each level and in the flat run, so this
+risk is closed for the functional mode.
 
 Pointer memory read
 -------------------
@@ -701,10 +755,15 @@ memory is clocked with that leaf's flops.
      -
      - 240 ps (estimate, typical-only model)
      - specification
-   * - worst ``core_clk`` setup slack at the slow corner other than
-       ``core_rst_n`` to one clock gate, so the least on any memory read path
+   * - setup slack at the slow corner from the memory's read data to the
+       entry register
      - 0
-     - +0.7 ps (estimate)
+     - +577.6 ps (estimate, ``read_entry_q[45]``)
+     - partition sign-off
+   * - worst ``core_clk`` setup slack at the slow corner
+     - 0
+     - +1.3 ps, ``core_rst_n`` into a clock gate's enable; +17.4 ps on the
+       worst path from a register
      - partition sign-off
    * - minimum period at the memory's read clock, slow corner
      - 0
@@ -737,57 +796,57 @@ mapper pin (specification, section Pipeline and latency).
      - run
    * - all 16 Gray buses, launch flop to first synchronizer flop
      - 600 ps
-     - not measured
+     - 80.0 to 115.7 ps
      - own checks
    * - spread between the bits of a Gray bus
      - 150 ps
-     - not measured
+     - at most 35.7 ps
      - own checks
    * - a partition's own Gray buses and other bounded paths, slack to the
        600 ps bound at the slow corner
      - 0
-     - at least +279.6 ps
+     - at least +283.6 ps
      - partition sign-off
    * - core cycles from deskew output to mapper pin in each lane
      - 10, equal in all lanes
-     - not measured
+     - 7 in every lane
      - own checks
    * - mapper outputs, setup slack at the slow corner
      - 0
-     - not measured
+     - +271.4 ps (``map_valid``)
      - top sign-off
    * - lane inputs, hold slack in shift
      - 0
-     - not measured
+     - -5.0 ps at the fast corner on 2 inputs, met at the slow and typical
+       corners
      - top sign-off
    * - routing violations of the top
      - 0
-     - not measured
+     - 0 (the ``routing`` check passed)
      - top sign-off
 
 Inside the partition the lane inputs meet setup at the slow corner with
-1,410.7 ps to spare (``lane_data[14]``, partition sign-off).
+1,408.9 ps to spare (``lane_data[12]``, partition sign-off).
 
 Open items
 ==========
 
-The partition's whole sign-off run ended in SIGNOFF FAIL.
-Every check passed except two: the setup miss below, which stands in the
-sign-off pending list, and the check that compares the run's figures with
-those recorded for the project.
-The recorded figures are still those of the partition of the first
-floorplan (for example 41,088 cells synthesized and 14.122 mW), so eight of
-them differ from this run.
-The top's whole sign-off run (d0fff4a) and its layout sign-off (2c7b4ab)
-are quoted in the table below.
+The partition's whole sign-off run on the flow of commit b418158 gave
+SIGNOFF PASS with 28 checks passed, and its figures were recorded with that
+run.
+Two of its margins are small: setup is met by 1.3 ps on the core reset into
+a clock gate's enable, and hold by 10.0 ps at the fast corner (partition
+sign-off).
 
-The partition was later built again from synthesis on the flow of commit
-762cc6b, which gives the core reset its own 250 ps budget.
-Its whole sign-off run passed 26 checks and failed three: setup by 61.6 ps
-on 37 endpoints behind the overhead holding unit's channel select, the port
-registers' clock skew (49.9 ps against 47.05 ps), and the recorded figures.
-The figures in these notes are still those of the earlier run named above,
-because the rebuilt partition misses by more than that run did.
+The top's whole sign-off run on that partition had not ended when these
+notes were written.
+Of its checks that had ended, 22 passed, among them ``clocks``,
+``routing``, ``lvs``, ``equiv``, ``rtl``, ``gatesim``, ``bench``,
+``coverage`` and ``power``.
+``slack`` and ``electrical`` are open on their rows in the sign-off pending
+list, and ``ir`` failed.
+``mutants`` and ``drc`` were still running, and ``levels``, ``goals``,
+``faults`` and ``record`` had not reported.
 
 .. list-table::
    :header-rows: 1
@@ -796,49 +855,47 @@ because the rebuilt partition misses by more than that run did.
    * - item
      - figure
      - cause
-   * - partition setup
-     - -20.4 ps at the slow corner on 1 of 14,178 endpoints, ``core_rst_n``
-       to the enable of the B3 unit's coverage clock gate (partition
+   * - top hold in ``shift``
+     - -5.0 ps at the fast corner on 2 of 8,377 endpoints,
+       ``lane_data3[4]`` and ``lane_data2[12]``; setup met in every mode
+       and corner (top sign-off)
+     - A lane input's shift budget counts from the lane clock's edge at the
+       top's pin, because the top has no register of a lane clock, and the
+       partition's hold arc asks for the data 130 to 180 ps after that
+       edge. The tree stage's repair left 14 inputs and the ECO stage 2.
+   * - top slew
+     - 49 pins over 320 ps at the slow corner, the worst 459.7 ps at
+       ``input5179/A``, 8 at the typical and 5 at the fast corner (top
        sign-off)
-     - The gate's clock arrives at 126 ps, against a mean of 299 ps at the
-       registers that set the port's budget.
-   * - partition's recorded figures
-     - 8 figures differed from the recorded ones (partition sign-off)
-     - recorded from the first floorplan's partition; recorded again from
-       this build with ``signoff run --record``
-   * - partition size
-     - 28,242 cells synthesized, 25,263 without buffers and ties, 33,383
-       placed, against about 24,000 (partition sign-off)
-     - not analysed for this build
-   * - partition's share of ``core_clk`` insertion and skew
-     - mean 299.0 ps and 67.3 ps of skew (partition sign-off), against
-       250 ps and 60 ps in the specification's budget
-     - The partition's tree arrives later and spreads wider than its
-       budget. Only the total across both levels is a limit.
+     - 28 of the pins are on the port buffers of the partitions' scan
+       ports or on their drivers. These buffers stand in the central channel
+       about 105 um from their pins over the north row, with repair and hold
+       buffers on the same wires.
    * - ``core_clk`` insertion and skew across both levels
-     - 449.3 to 592.3 ps, 143.0 ps of skew against 100 ps (own checks)
-     - The partition's registers spread 96 ps in the build at 762cc6b, and
-       the top's own sinks arrive up to 592.3 ps.
-   * - flat timing across both levels
-     - setup -61.6 ps at the slow corner, the partition's own snapshot
-       path; hold in shift -44.6 ps at FF on lane inputs (own checks)
-     - the partition's setup miss, and the lane inputs' shift budget below
-   * - top setup and hold in both modes
-     - setup met in every mode and corner (top layout sign-off; -5.7 ps in
-       the top sign-off); hold in shift -41.3 ps at FF on 14 lane inputs
-     - The top counts a lane input's shift budget from the ideal clock edge,
-       since it has no register of a lane clock of its own, and the
-       partition from its lane registers, about 64 ps later at FF.
-   * - top slew and port buffers
-     - 26 pins over 320 ps, worst 381.8 ps; 237 ports over the partitions
-       without a port buffer (top layout sign-off)
-     - the mapper bus wire through the gap east of column 3, with no row
-       for a repeater, and the port buffers that placement removes where no
-       row is near the pin
+     - 472.1 to 590.4 ps, 118.4 ps of skew against 100 ps; insertion within
+       595 ps (own checks)
+     - The top's own sinks arrive at 516.4 to 590.4 ps and the partitions'
+       registers at 472.1 to 538.9 ps. The top's tree is balanced on
+       estimated wires and on the partition's latency report (mean
+       346.9 ps), while sign-off puts the partition's registers at a mean
+       of 320.1 ps.
    * - top static IR drop
-     - 1.21% on VDD and 1.23% on VSS against the top's 2% (top sign-off,
-       feed points regenerated at ef585f9)
-     - met
-   * - top outline, utilization and channel widths on the final database
-     - not measured
-     - measured at sign-off of the top
+     - 2.52% on VDD against the top's 2%, 1.59% on VSS (top static drop)
+     - Two ``BUFx12f`` buffers of the bank region's clock tree stand back
+       to back on one rail at the west end of their rows, and the 7
+       instances over 2% all lie within 2 um of them.
+   * - flat timing across both levels
+     - hold in ``shift`` at the fast corner -11.0 ps at
+       ``u_lane3/u_framer.data_q[4]`` and -8.6 ps at
+       ``u_lane2/u_framer.data_q[12]``; ``func`` at both corners and
+       ``shift`` at the slow corner met, the worst setup +20.7 ps in
+       ``func`` (own checks)
+     - The same two lane inputs as the top's hold miss in ``shift``, seen
+       at the partitions' framer registers.
+   * - partition size
+     - 28,242 cells synthesized, 25,263 without buffers and ties, 33,944
+       at the end, against about 24,000 (partition sign-off)
+     - not analysed for this build
+   * - top ``mutants`` and ``drc``
+     - not ended when these notes were written (top sign-off)
+     - still running
