@@ -67,10 +67,6 @@ Each measured figure below names the run in the table that made it.
 The RTL is that of commit 559074f in every run.
 Both levels were built from synthesis with the flow of commit b418158, the
 top on the views of that partition build.
-The top's whole sign-off run had not ended when these notes were written,
-so no report of it exists yet.
-Its figures are taken from its progress log and from the folders of the
-checks that had ended.
 Figures that rest on the typical-only memory models are estimates.
 
 .. list-table:: Runs quoted
@@ -86,9 +82,8 @@ Figures that rest on the typical-only memory models are estimates.
      - b418158
    * - top sign-off
      - ``signoff run`` of ``hpt_top``, every check, on the views of the
-       partition above. It had not ended when these notes were written:
-       ``mutants`` and ``drc`` were still running and no report had been
-       written. Its ``ir`` check failed on feed points written for the
+       partition above: SIGNOFF FAIL, 26 checks passed, ``slack`` and
+       ``electrical`` open, and ``ir`` failed on feed points written for the
        previous outline.
      - b418158
    * - top static drop
@@ -669,21 +664,14 @@ M6 to M7 connections, and each memory with the specification's figure.
    * - one ``hpt_lane``, its memory included
      - 16.88 mW (estimate)
      - partition sign-off
-   * - the top's own cells and memories
-     - 44.7 mW (estimate)
-     - top sign-off
    * - whole block, eight partitions included
-     - about 179.8 mW (estimate)
+     - 202.3 mW (estimate)
      - top sign-off
 
 Of the partition's 16.88 mW, sign-off counts 7.05 mW in the memory and
 4.77 mW in the clock network.
-The top's ``power`` check passed, but its total had not been reported when
-these notes were written.
-The figure for the top's own cells and memories is the sum of that check's
-table of instances, 35.9 mW of it in the twelve memories.
-The check counts each partition with the 16.88 mW of its own run, and the
-whole block's figure adds eight of these.
+The top's figure counts each partition with the 16.88 mW of its own run,
+and 193.4 mW of the total is in the partitions and the twelve memories.
 The memory's power is only what its Liberty model and the specification's
 figure give, and the activity comes from a run without cell delays, so
 glitch power is left out.
@@ -838,15 +826,13 @@ Two of its margins are small: setup is met by 1.3 ps on the core reset into
 a clock gate's enable, and hold by 10.0 ps at the fast corner (partition
 sign-off).
 
-The top's whole sign-off run on that partition had not ended when these
-notes were written.
-Of its checks that had ended, 22 passed, among them ``clocks``,
-``routing``, ``lvs``, ``equiv``, ``rtl``, ``gatesim``, ``bench``,
-``coverage`` and ``power``.
+The top's whole sign-off run on that partition ended in SIGNOFF FAIL with
+26 checks passed, among them ``clocks``, ``routing``, ``drc``, ``lvs``,
+``equiv``, ``rtl``, ``gatesim``, ``bench``, ``coverage``, ``mutants`` (27
+of 30 and 16 of 20), ``power``, ``levels`` and ``goals``.
 ``slack`` and ``electrical`` are open on their rows in the sign-off pending
-list, and ``ir`` failed.
-``mutants`` and ``drc`` were still running, and ``levels``, ``goals``,
-``faults`` and ``record`` had not reported.
+list, and ``ir`` failed on the feed points of the previous outline; run
+again on regenerated points it still misses, as below.
 
 .. list-table::
    :header-rows: 1
@@ -896,6 +882,3 @@ list, and ``ir`` failed.
      - 28,242 cells synthesized, 25,263 without buffers and ties, 33,944
        at the end, against about 24,000 (partition sign-off)
      - not analysed for this build
-   * - top ``mutants`` and ``drc``
-     - not ended when these notes were written (top sign-off)
-     - still running

@@ -136,3 +136,17 @@ partitions' registers once routed: the tree stage balances to the partition's
 latency report (346.9 ps mean) on estimated wires, while sign-off puts the
 partition's registers at 320.1 ps behind its pin and the routed trunk came
 out faster than its estimate.
+
+The whole run, ``signoff run signoff/hpt_top.toml --record -j 8``::
+
+    SIGNOFF FAIL hpt_top (not signed off): 26 passed; failed: ir; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``ir`` read 2.64% on VDD with the feed points written for the previous
+outline (the core is 3.5 um wider in this build); with the points
+regenerated (``make power-sources``) it read 2.52% in a run of ``ir`` alone,
+at 7 instances at the west end of one row in the bank region's east logic
+column, where two BUFx12f buffers of the bank's clock tree stand.
+``drc`` passed on 217 of 1,081 windows, ``mutants`` caught 27 of 30 and 16
+of 20, and ``levels`` passed on the partition's run.
+The drop's hot spot, the skew across levels and the scan ports' slew were
+not worked on in this run.

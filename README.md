@@ -44,9 +44,10 @@ only the nets that its repairs touched, over the route stage's wires; the
 reroute of every net had lost 19 ps on the core reset's clock-gate enable
 tree, and setup is now met by 1.3 ps (`runs/2026-12-25-eco-incremental.rst`).
 
-The top's whole sign-off run on that partition meets setup in every mode and
-corner, routes clean, passes `clocks`, `lvs`, `equiv`, `rtl`, the benches on
-RTL and netlist, and now has a buffer at every port
+The top's whole sign-off run on that partition ends in SIGNOFF FAIL with 26
+checks passed. It meets setup in every mode and corner (+31.7 ps), routes
+clean, passes `clocks`, `drc`, `lvs`, `equiv`, `rtl`, `mutants`, `levels`,
+the benches on RTL and netlist, and now has a buffer at every port
 (`runs/2026-12-25-top-ports-hold-clock.rst`). It misses hold in scan shift
 by 5.0 ps on two lane inputs at FF, and slew on 49 pins at SS, most of them
 on the partitions' scan ports over the north row, whose buffers stand in the
@@ -69,14 +70,14 @@ are estimates.
 
 | target | limit | hpt_lane | hpt_top | source |
 |---|---|---|---|---|
-| setup, every clock and mode | 0 ps | met, worst +1.3 ps (core reset into a clock gate enable) | met in every mode and corner | sign-off `slack` |
+| setup, every clock and mode | 0 ps | met, worst +1.3 ps (core reset into a clock gate enable) | met in every mode and corner, worst +31.7 ps | sign-off `slack` |
 | hold, every clock and mode | 0 ps at SS, TT and FF | met, +10.0 ps at FF | shift: -5.0 ps at FF on 2 lane inputs; every other mode and corner met | sign-off `slack` |
 | slew, capacitance | 320 ps | met, worst 294.5 ps | 49 pins over at SS (8 at TT, 5 at FF), worst 459.7 ps, on the partitions' scan ports over the north row | sign-off `electrical` |
 | port buffers | every port | met | met | sign-off `electrical` |
-| clock slew, port skew | 60 ps at TT; 5% of the period | met, 26.7 ps, 13.5 ps | met | sign-off `clocks` |
+| clock slew, port skew | 60 ps at TT; 5% of the period | met, 26.7 ps, 13.5 ps | met, 41.6 ps, 34.5 ps against 47.05 ps | sign-off `clocks` |
 | global route | no overflow | 0 | 0 | route logs |
 | detailed route | no violations | 0, and 0 after the ECO's reroute of 363 nets | 0, and 0 after the ECO's reroute of 486 nets | route logs, sign-off `routing` |
-| DRC, LVS | clean | pass, pass | lvs pass; drc running at the time of writing | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | pass, pass | drc pass (217 of 1,081 windows drawn, no marker outside the rules that stock blocks break), lvs pass | sign-off `drc`, `lvs` |
 | gate-level benches | all pass | 18 of 18 | 18 of 18 | sign-off `gatesim` |
 | equivalence, RTL comparison | proved | pass, pass | pass, pass | sign-off `equiv`, `rtl` |
 | cells | plan 24,000 a partition, 11,000 top own | 28,242 synthesized, 33,944 final | 16,536 own synthesized, 21,430 final | sign-off `size`; stage reports |
@@ -87,10 +88,10 @@ are estimates.
 | core_clk insertion and skew | 595 ps, 100 ps across both levels | registers 41.2 ps apart inside, mean 320.1 ps | 472.1 to 590.4 ps across both levels, 118.4 ps of skew | `scripts/clock_tree.tcl`; sign-off `clocks` |
 | lane clock insertion and skew | 350 ps, 80 ps | mean 136.7 ps inside | 225.7 to 300.7 ps, at most 10.8 ps of skew | `scripts/clock_tree.tcl` |
 | static IR drop | 1.0% / 2.0% of the 3% | 0.95% VDD, 0.37% VSS | 2.52% VDD with regenerated feed points, at a hot spot of 7 instances at one row end in the bank region | sign-off `ir` (run again alone) | sign-off `ir` |
-| power, workload | | 16.88 mW | pass; the figure is written at the end of the run, which had not ended | sign-off `power` |
+| power, workload | | 16.88 mW | 202.3 mW at TT, each partition counted with its own run; 193.4 mW of it in the partitions and memories (estimate) | sign-off `power` |
 | throughput (`bench_line_gbps`) | at least 39.8 Gb/s | 39.816 | 39.816 | `test=workload` |
-| coverage, lines / branches | 90% | 99.5% / 96.7% | pass; the figure is written at the end of the run | sign-off `coverage` |
-| mutants, all / control | 26 of 30, 14 of 20 | 30, 18 | running at the time of writing | sign-off `mutants` |
+| coverage, lines / branches | 90% | 99.5% / 96.7% | 99.1% / 97.3% | sign-off `coverage` |
+| mutants, all / control | 26 of 30, 14 of 20 | 30, 18 | 27, 16 | sign-off `mutants` |
 | exit test | 100,000 cycles, 24 bytes of skew | 91,905 cycles, 24.06 bytes; pass on RTL and on the final netlist | pass on RTL and on the final netlists | `test=exit`, sign-off `bench`, `gatesim` |
 | scan chains | at most 400 flops, shift simulation | 24 chains, 6,696 flops, pass on the final database | 204 chains across both levels, 56,935 flops, pass on the final databases | `scripts/scan_shift.sh` |
 | four-state reset | no unknown control output | 9 outputs, pass on the final database | 77 control outputs known in 3,999 core cycles after reset, pass on the final databases | `scripts/four_state.sh` | `scripts/four_state.sh` |
