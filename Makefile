@@ -211,10 +211,10 @@ check-layout: $(LANE)/final.odb $(TOP)/final.odb
 # every own check on the final layout of both levels; each runs even when one before it fails
 own-checks:
 	status=0; \
-	for target in flat-timing gray-bus clock-tree latency check-layout test-checks-all; do \
+	for target in $(OWN_HIERARCHY_CHECKS) $(OWN_DATABASE_CHECKS); do \
 	  $(MAKE) $$target || status=1; \
 	done; \
-	for target in scan-shift four-state; do \
+	for target in $(OWN_SIMULATION_CHECKS); do \
 	  $(MAKE) $$target CHECK_LANE_DATABASE=$(LANE)/final.odb CHECK_TOP_DATABASE=$(TOP)/final.odb || status=1; \
 	done; \
 	exit $$status
@@ -245,12 +245,30 @@ views: $(LANE)/hpt_lane.lef $(TOP)/hpt_top.lef
 	done
 	scripts/views_manifest.sh build/views "$(RUN)"
 
-# the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own checks
-signoff: final
+# the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own checks. The
+# partition's sign-off runs beside the top's flow (5 and 8 threads, each pinned), and the own checks that read only
+# the final databases beside the top's sign-off; the checks across the hierarchy read the top's sign-off run, so
+# they come last. Every step runs even when one before it fails, and the target fails if any did
+OWN_DATABASE_CHECKS := check-layout test-checks-all
+OWN_SIMULATION_CHECKS := scan-shift four-state
+OWN_HIERARCHY_CHECKS := flat-timing gray-bus clock-tree latency
+
+signoff:
+	mkdir -p build/checks
 	status=0; \
-	signoff run signoff/hpt_lane.toml -j 8 || status=1; \
-	signoff run signoff/hpt_top.toml -j 8 || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) final-hpt_lane || status=1; \
+	signoff run signoff/hpt_lane.toml -j 6 > build/checks/signoff_hpt_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) final-hpt_top || status=1; \
+	wait $$lane || status=1; \
+	echo "== signoff run signoff/hpt_lane.toml (build/checks/signoff_hpt_lane.log)"; tail -45 build/checks/signoff_hpt_lane.log; \
+	signoff run signoff/hpt_top.toml -j 8 > build/checks/signoff_hpt_top.log 2>&1 & top=$$!; \
+	for target in $(OWN_DATABASE_CHECKS); do $(MAKE) $$target || status=1; done; \
+	for target in $(OWN_SIMULATION_CHECKS); do \
+	  $(MAKE) $$target CHECK_LANE_DATABASE=$(LANE)/final.odb CHECK_TOP_DATABASE=$(TOP)/final.odb || status=1; \
+	done; \
+	wait $$top || status=1; \
+	echo "== signoff run signoff/hpt_top.toml (build/checks/signoff_hpt_top.log)"; tail -45 build/checks/signoff_hpt_top.log; \
+	for target in $(OWN_HIERARCHY_CHECKS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 clean-flow:
