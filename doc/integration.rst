@@ -56,9 +56,9 @@ The west and east edges carry no pins.
      - 52.2% placed, 59.8% in the final database
      - own checks
 
-Both levels pass their whole sign-off runs.
-The release run from a clean checkout has not been made, and the open items
-are listed at the end of these notes.
+Release 1.0 (commit c085eb6) is signed off: ``make signoff`` from a clean
+checkout of that commit passed at both levels, with every own check.
+The open items are listed at the end of these notes.
 
 Measured figures
 ----------------
@@ -69,6 +69,10 @@ The partition was built from synthesis with the flow of commit b418158.
 The top was built on the views of that partition build, with the flow of
 commit 25890dd through its clock tree and with that of commit 13a5c3f from
 global routing on.
+The release run, ``make signoff`` from a clean checkout of commit c085eb6,
+rebuilt both levels from synthesis and reproduced those builds: the
+partition's netlist and timing views and the top's netlist are identical,
+and its sign-off and own-check figures equal those quoted below.
 Figures that rest on the typical-only memory models are estimates.
 
 .. list-table:: Runs quoted
@@ -78,6 +82,11 @@ Figures that rest on the typical-only memory models are estimates.
    * - run
      - what ran
      - commit
+   * - release run
+     - ``make signoff`` from a clean checkout: both levels from synthesis
+       to GDS, ``signoff run`` of each level (SIGNOFF PASS, 28 and 29
+       checks passed) and every own check
+     - c085eb6
    * - partition sign-off
      - ``signoff run`` of ``hpt_lane``, every check: SIGNOFF PASS, 28
        checks passed
@@ -813,9 +822,10 @@ Inside the partition the lane inputs meet setup at the slow corner with
 Open items
 ==========
 
-The partition's whole sign-off run on the flow of commit b418158 gave
-SIGNOFF PASS with 28 checks passed, and its figures were recorded with that
-run.
+The release run, ``make signoff`` from a clean checkout of commit c085eb6,
+gave SIGNOFF PASS at both levels and passed every own check.
+The partition's figures equal those of its earlier sign-off run on the flow
+of commit b418158.
 Two of its margins are small: setup is met by 1.3 ps on the core reset into
 a clock gate's enable, and hold by 10.0 ps at the fast corner (partition
 sign-off).
@@ -825,8 +835,7 @@ The top's whole sign-off run on that partition, on the build of commit
 Its worst slew, 317.1 ps at the slow corner on ``_23404_/A1``, is 2.9 ps
 under the limit, and the BUFx5 that drives that net is not on the ECO
 stage's buffer ladder (top sign-off).
-The block counts as signed off once ``make signoff`` from a clean checkout
-passes at both levels, and that release run has not been made.
+The release run reproduced this build and these figures.
 
 .. list-table::
    :header-rows: 1
@@ -837,5 +846,5 @@ passes at both levels, and that release run has not been made.
      - cause
    * - partition size
      - 28,242 cells synthesized, 25,263 without buffers and ties, 33,944
-       at the end, against about 24,000 (partition sign-off)
+       at the end, against about 24,000 (partition sign-off, release run)
      - not analysed for this build

@@ -377,6 +377,28 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 0 after the ECO's reroute of 176 nets
      - 16,536 synthesized, 20,990 final
      - 52.2% of both levels placed
+   * - release run, ``make signoff`` from a clean checkout
+     - c085eb6
+     - hpt_lane
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +1.3 ps in sign-off
+     - met
+     - +10.0 ps at FF in both modes
+     - 0
+     - 0
+     - 28,242 synthesized, 33,944 final
+     - 65.2% final
+   * - release run, ``make signoff`` from a clean checkout
+     - c085eb6
+     - hpt_top
+     - GDS, whole sign-off and own checks, SIGNOFF PASS
+     - met at global route, +15.5 ps in sign-off
+     - met
+     - +8.5 ps at FF in sign-off, every mode
+     - 0
+     - 0
+     - 16,536 synthesized, 20,990 final
+     - 52.2% of both levels placed
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -431,3 +453,6 @@ Records of the runs that decided something:
 - ``2026-12-26-top-port-crossings.rst``: the port wires over the partitions
   moved from the corridors beside them onto M7, the ECO stage's slew ladder
   and straight reroute, and the top's first SIGNOFF PASS.
+- ``2026-12-26-release.rst``: the release run, ``make signoff`` from a clean
+  checkout of commit c085eb6, which reproduced both signed-off builds and
+  passed at both levels with every own check.

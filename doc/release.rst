@@ -1,0 +1,148 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 of ``hpt_top`` and its lane partition ``hpt_lane`` is commit
+c085eb6, tagged ``v1.0``.
+The records of the release (this note, the README figures and the run record)
+were committed after it and change no source, constraint or flow file.
+``make signoff`` was run once from a clean checkout of that commit on
+2026-12-26, with an empty build folder, and took 4 hours and 16 minutes.
+It built both levels from synthesis to GDS, ran ``signoff run`` on each level
+and then the project's own checks across the hierarchy.
+
+Both levels give SIGNOFF PASS, with 28 checks passed at the partition and 29
+at the top, and every own check passes.
+One target of the plan is missed and stays open in ``signoff/pending``: the
+partition has 33,944 cells against the planned 24,000.
+``signoff run --release`` accepts nothing open, so it was not run, and the
+release goes out with that item listed.
+
+The release run reproduced the builds that had passed sign-off before it.
+The partition's netlist, its LEF and its Liberty views of every corner are
+identical to those of the partition build of flow commit b418158.
+The top's netlist, and its extracted parasitics apart from the date line,
+are identical to those of the top build that passed sign-off on the flow of
+commit 13a5c3f.
+
+Figures
+=======
+
+At the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a corner is named,
+from the release run.
+Figures that rest on the typical-only memory models are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - target
+     - limit
+     - ``hpt_lane``
+     - ``hpt_top``
+   * - setup, every clock and mode
+     - 0 ps
+     - +1.3 ps
+     - +15.5 ps
+   * - hold at the fast corner
+     - 0 ps
+     - +10.0 ps
+     - +8.5 ps
+   * - slew
+     - 320 ps
+     - 294.5 ps
+     - 317.1 ps
+   * - static IR drop, VDD and VSS
+     - 3% shared, 1.0% and 2.0%
+     - 0.95%, 0.37%
+     - 0.97%, 0.92%
+   * - core_clk insertion and skew across both levels
+     - 595 ps, 100 ps
+     -
+     - 482.2 to 537.9 ps, 55.7 ps (45.2 ps at most inside a partition)
+   * - lane clock insertion and skew
+     - 350 ps, 80 ps
+     -
+     - 183.4 to 222.7 ps, at most 10.7 ps
+   * - Gray pointer buses, delay and bit spread
+     - 600 ps, 150 ps
+     -
+     - all 16 at 80.0 to 115.7 ps, at most 35.7 ps of spread
+   * - latency, deskew output to mapper pin
+     - 10 cycles, equal
+     -
+     - 7 cycles in every lane
+   * - flat timing across the hierarchy
+     - 0 ps
+     -
+     - met in func and shift at SS and FF, setup +18.5 ps, hold +6.9 ps at FF
+   * - die
+     - 11,300 um2, 120,000 um2
+     - 9,325 um2
+     - 104,364 um2, 2.06:1
+   * - power, workload at the typical corner
+     -
+     - 16.88 mW
+     - 202.2 mW (estimate)
+   * - throughput of the workload run
+     - 39.8 Gb/s
+     - 39.816 Gb/s
+     - 39.816 Gb/s
+   * - exit test
+     - 100,000 core cycles, 24 bytes of skew
+     - pass on RTL and final netlist
+     - pass on RTL and final netlists
+
+Hand-off
+========
+
+``make views RUN="release run of c085eb6"`` writes the views of both
+levels from the release run's databases and extraction, and lists them with
+their generator and sha256 in ``build/views/MANIFEST``.
+The integration notes describe each view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file, for each level
+     - contents
+   * - ``LEVEL.gds``
+     - layout
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of each corner
+   * - ``LEVEL.v``
+     - netlist
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - sign-off extraction (one set of rules, so the three carry the same
+       parasitics)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the functional and scan shift modes
+   * - ``LEVEL_pins.csv``
+     - pin order as the neighbors read it: pin, side, layer and position
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - figure and cause
+   * - partition size
+     - 28,242 cells synthesized and 33,944 at the end, against the plan's
+       24,000, with 701 clock gates inferred in synthesis. Where the
+       cells go beyond the plan's estimate was not analysed for this build.
+   * - slew margin at the top
+     - worst 317.1 ps against 320 ps, on a net driven by a BUFx5, which the
+       ECO stage's buffer ladder does not list
+   * - setup margin in the partition
+     - +1.3 ps, on the core reset into a clock gate's enable
+   * - repairs in the ECO stage
+     - estimate changed nets from wire load models, because setting the
+       parasitics source to detailed routing stopped ``repair_design``
+       (RSZ-0074). Slew is judged and repaired on the routed parasitics
+       in the same stage.

@@ -19,50 +19,48 @@ plan with the run that covers each.
 
 ![hpt_lane routed](doc/hpt_lane_routed.png)
 
-The picture is the routed partition, drawn from its final database with each
+The picture is the routed partition of release 1.0, drawn from its final database with each
 unit's cells in a colour of their own: the four bands of per-channel B3
 (blue) and overhead holding (olive) registers with their clock gates (red) in
 the north, the pointer logic (grey) around the SRAM at the east edge, and the
 framer, elastic buffer, deskew and descrambler (brown, purple, green, orange)
 by the lane and core pins on the south edge. `doc/hpt_top_routed.png` shows
-the routed top of commit 13a5c3f the same way: the eight partitions in two rows, the top's own
+the routed top of release 1.0 the same way: the eight partitions in two rows, the top's own
 logic in the central channel, the path monitor (purple) in the two logic
 columns of the bank region between its twelve memories, the ring node (cyan)
 at the north end and the output stage (green) along the mapper pins.
 `make pictures` draws both levels from their final databases.
 
-**Status: both levels pass their whole sign-off runs; the release run from a
-clean checkout has not been made.** The partition was built from synthesis on
-the flow of commit b418158. The top was built on the flow of commit 25890dd
-through its clock tree and on that of commit 13a5c3f from global routing on
-(RTL frozen at commit 559074f). The partition is 86.4 um by 103.14 um with
+**Status: signed off, release 1.0 (tag `v1.0`, commit c085eb6).**
+`make signoff` from a clean checkout of commit c085eb6 gave SIGNOFF PASS at
+both levels, with 28 checks passed at the partition and 29 at the top, and
+every own check passed (`runs/2026-12-26-release.rst`, release note in
+`doc/release.rst`). That run rebuilt both levels from synthesis with RTL
+frozen at commit 559074f and reproduced the earlier signed-off builds: the
+partition's netlist and views and the top's netlist are identical to those
+of the builds recorded in `runs/2026-12-25-partition-signoff.rst` and
+`runs/2026-12-26-top-port-crossings.rst`. One target of the plan stays open
+(the partition's size, below). The partition is 86.4 um by 103.14 um with
 every pin on the edge that faces the top's central channel. The top puts the
 eight partitions in two rows of four with the bank region east, 457.5 um by
 221.7 um (2.06:1) at 52.2% of both levels.
 
-The partition's whole `signoff run` gives SIGNOFF PASS with 28 checks
-passed (`runs/2026-12-25-partition-signoff.rst`). The top's whole
-`signoff run` on that partition gives SIGNOFF PASS with 29 checks passed
-(`runs/2026-12-26-top-port-crossings.rst`). Its port wires over the
-partitions now cross them on M7, where the router had sent them down the
-narrow corridors beside the partitions on M3 and M5, and no pin is over the
-320 ps slew limit (worst 317.1 ps). Setup and hold are met in both modes at
-every corner (+15.5 ps, +8.5 ps at FF), the static drop is 0.97%, and the
-clock-tree script reads core_clk at 482.2 to 537.9 ps over every register
-and memory of both levels, 55.7 ps of skew. Flat timing, the Gray buses, the
-latency, the scan shift and four-state simulations and the floorplan script
-pass across the hierarchy. The design counts as signed off only when
-`make signoff` from a clean checkout passes at both levels, which is the
-release run still to come.
+The top's port wires over the partitions cross them on M7, where the router
+had sent them down the narrow corridors beside the partitions on M3 and M5,
+and no pin is over the 320 ps slew limit (worst 317.1 ps). Setup and hold
+are met in both modes at every corner (+15.5 ps, +8.5 ps at FF), the static
+drop is 0.97%, and the clock-tree script reads core_clk at 482.2 to
+537.9 ps over every register and memory of both levels, 55.7 ps of skew.
+Flat timing, the Gray buses, the latency, the scan shift and four-state
+simulations and the floorplan script pass across the hierarchy.
 
 ## Targets and results
 
 At the slow corner (SS 0.63 V 100 C) with 5% OCV and the specification's
-uncertainties unless a corner is named. Figures come from the whole
-`signoff run` of each level, the partition built on the flow of commit
-b418158 and the top on those of commits 25890dd and 13a5c3f, and from the project's own
-scripts on those runs; the checks across the
-hierarchy read both runs. Figures that rest on the typical-only SRAM views
+uncertainties unless a corner is named. Figures come from the release
+run, `make signoff` from a clean checkout of commit c085eb6: the whole
+`signoff run` of each level and the project's own scripts on those runs; the
+checks across the hierarchy read both runs. Figures that rest on the typical-only SRAM views
 are estimates.
 
 | target | limit | hpt_lane | hpt_top | source |
@@ -108,7 +106,7 @@ contain. The kit is ASAP7 from `$FLOW_HOME/platforms/asap7`.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | sign-off's source, bench and coverage checks on both levels and the mutation check at the top, `hpt_lane` through global placement with the flow's own checks, early sign-off of both levels, the floorplan and scan check, and the failure of each own check on its bad input |
 | `make place`, `make final` | both levels to placement, or through clock tree, global and detailed routing and the ECO stage to GDS |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then `make own-checks` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level (the partition's beside the top's flow) and every own check; the checks that read only the final databases run beside the top's sign-off |
 | `make own-checks` | flat timing across the hierarchy, the Gray-bus, clock-tree and latency scripts, the layout checks, the scan shift and four-state simulations, and every own check on its bad inputs |
 | `make views RUN=<sign-off run>` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty and SPEF a corner, netlist, SDC of each mode, the pin table and a manifest naming the commit and run |
 | `make pictures` | layout pictures of both levels from their GDS |
@@ -122,16 +120,18 @@ partition is routed.
 ## Open
 
 An item that misses a target is also a row of `signoff/pending`, with its
-figure. The others are steps still to be run or margins worth knowing.
+figure. The others are margins worth knowing.
 
-- The partition ends at 33,944 cells against the plan's 24,000.
-- Release 1.0: `make signoff` from a clean checkout, with the README's
-  figures from that run, is still to be run. Both levels have passed their
-  whole sign-off runs on the builds named above, not yet in one run from a
-  clean checkout.
+- The partition ends at 33,944 cells against the plan's 24,000. Because of
+  this open row, `signoff run --release` (which accepts nothing open) was
+  not run, and release 1.0 goes out with the item listed.
 - The top's worst slew, 317.1 ps at SS, is 2.9 ps under the limit. Its
   driver is a BUFx5, which the ECO stage's buffer ladder does not list.
+- The partition's setup margin is +1.3 ps, on the core reset into a clock
+  gate's enable.
+- The ECO stage's own repairs estimate changed nets from wire load models;
+  slew is judged on the routed parasitics in the same stage
+  (`runs/2026-12-26-top-port-crossings.rst`).
 - The hand-off views: `make views` builds all 24 and the manifest from the
-  partition's build of commit b418158 and the top's of commit 13a5c3f
-  (manifest written at commit cdacdfe). The release run builds them again.
-  The exit test passes on the RTL and on the final netlists of both levels.
+  release run's databases (manifest written at commit c085eb6). The exit
+  test passes on the RTL and on the final netlists of both levels.
