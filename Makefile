@@ -17,7 +17,7 @@ include flow/checks.mk
 	synth-hpt_lane floorplan-hpt_lane place-hpt_lane cts-hpt_lane abstract-hpt_lane \
 	synth-hpt_top floorplan-hpt_top place-hpt_top power-sources \
 	cts-hpt_lane route-hpt_lane eco-hpt_lane final-hpt_lane cts-hpt_top route-hpt_top eco-hpt_top final-hpt_top final \
-	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views clean-flow FORCE
+	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells clean-flow FORCE
 
 all: place
 
@@ -140,6 +140,12 @@ eco_inputs_hpt_top := build/hpt_lane/clock_latency_view.rpt flow/hpt_top/rebalan
 $(eval $(call backend,hpt_lane))
 $(eval $(call backend,hpt_top))
 build/hpt_top/final.hash: build/hpt_lane/final.odb
+
+# generic gate counts of each unit of the partition, with the hierarchy kept, to share its size out by unit
+unit-cells:
+	mkdir -p build/checks
+	BLOCK=hpt_lane OUT=build/checks $(YOSYS) scripts/unit_cells.tcl > build/checks/unit_cells.log 2>&1 || (tail -20 build/checks/unit_cells.log; false)
+	awk '/^=== / {unit = $$2} /^ +[0-9]+ cells$$/ && $$1 >= 100 {print unit, $$1}' build/checks/unit_cells.rpt
 
 # layout pictures of the final databases: macros, partitions and each unit's cells in a colour of their own
 build/flow/hpt_lane.png: SIZE := -rd width=700 -rd height=840

@@ -847,4 +847,7 @@ The release run reproduced this build and these figures.
    * - partition size
      - 28,242 cells synthesized, 25,263 without buffers and ties, 33,944
        at the end, against about 24,000 (partition sign-off, release run)
-     - not analysed for this build
+     - the per-channel registers of 96 channels with their update and
+       read-out logic. With the hierarchy kept (``make unit-cells``), the
+       overhead holding unit has 13,638 and the B3 unit 5,828 of the
+       partition's 24,060 generic gates, 81%, with 3,725 and 1,767 flops

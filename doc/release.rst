@@ -6,6 +6,8 @@ Release 1.0 of ``hpt_top`` and its lane partition ``hpt_lane`` is commit
 c085eb6, tagged ``v1.0``.
 The records of the release (this note, the README figures and the run record)
 were committed after it and change no source, constraint or flow file.
+The size report ``make unit-cells`` (``scripts/unit_cells.tcl``) was added
+after it as well, and builds nothing that the release contains.
 ``make signoff`` was run once from a clean checkout of that commit on
 2026-12-26, with an empty build folder, and took 4 hours and 16 minutes.
 It built both levels from synthesis to GDS, ran ``signoff run`` on each level
@@ -134,8 +136,10 @@ Open items
      - figure and cause
    * - partition size
      - 28,242 cells synthesized and 33,944 at the end, against the plan's
-       24,000, with 701 clock gates inferred in synthesis. Where the
-       cells go beyond the plan's estimate was not analysed for this build.
+       24,000, with 701 clock gates inferred in synthesis. The per-channel
+       registers of the overhead holding and B3 units, with their update and
+       read-out logic, are 81% of the partition's generic gates
+       (``make unit-cells``).
    * - slew margin at the top
      - worst 317.1 ps against 320 ps, on a net driven by a BUFx5, which the
        ECO stage's buffer ladder does not list

@@ -110,6 +110,7 @@ contain. The kit is ASAP7 from `$FLOW_HOME/platforms/asap7`.
 | `make own-checks` | flat timing across the hierarchy, the Gray-bus, clock-tree and latency scripts, the layout checks, the scan shift and four-state simulations, and every own check on its bad inputs |
 | `make views RUN=<sign-off run>` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty and SPEF a corner, netlist, SDC of each mode, the pin table and a manifest naming the commit and run |
 | `make pictures` | layout pictures of both levels from their GDS |
+| `make unit-cells` | generic gate counts of each unit of the partition, with its hierarchy kept |
 | `make -C model` | regenerates the run inputs in `tests/cases` from the reference model |
 
 Every stage writes its database under `build/<level>/` and is rebuilt only
@@ -122,7 +123,10 @@ partition is routed.
 An item that misses a target is also a row of `signoff/pending`, with its
 figure. The others are margins worth knowing.
 
-- The partition ends at 33,944 cells against the plan's 24,000. Because of
+- The partition ends at 33,944 cells against the plan's 24,000. The
+  per-channel registers of the overhead holding and B3 units, with their
+  update and read-out logic, are 81% of its generic gates (13,638 and 5,828
+  of 24,060, `make unit-cells`). Because of
   this open row, `signoff run --release` (which accepts nothing open) was
   not run, and release 1.0 goes out with the item listed.
 - The top's worst slew, 317.1 ps at SS, is 2.9 ps under the limit. Its
