@@ -142,10 +142,12 @@ $(eval $(call backend,hpt_top))
 build/hpt_top/final.hash: build/hpt_lane/final.odb
 
 # generic gate counts of each unit of the partition, with the hierarchy kept, to share its size out by unit
+# make unit-cells DESKEW_DEPTH=16 sizes the partition at another deskew depth, in a report of its own
+UNIT_SUFFIX = $(if $(DESKEW_DEPTH),_deskew$(DESKEW_DEPTH))
 unit-cells:
 	mkdir -p build/checks
-	BLOCK=hpt_lane OUT=build/checks $(YOSYS) scripts/unit_cells.tcl > build/checks/unit_cells.log 2>&1 || (tail -20 build/checks/unit_cells.log; false)
-	awk '/^=== / {unit = $$2} /^ +[0-9]+ cells$$/ && $$1 >= 100 {print unit, $$1}' build/checks/unit_cells.rpt
+	BLOCK=hpt_lane OUT=build/checks DESKEW_DEPTH=$(DESKEW_DEPTH) SUFFIX=$(UNIT_SUFFIX) $(YOSYS) scripts/unit_cells.tcl > build/checks/unit_cells$(UNIT_SUFFIX).log 2>&1 || (tail -20 build/checks/unit_cells$(UNIT_SUFFIX).log; false)
+	awk '/^=== / {unit = $$2} /^ +[0-9]+ cells$$/ && $$1 >= 100 {print unit, $$1}' build/checks/unit_cells$(UNIT_SUFFIX).rpt
 
 # layout pictures of the final databases: macros, partitions and each unit's cells in a colour of their own
 build/flow/hpt_lane.png: SIZE := -rd width=700 -rd height=840

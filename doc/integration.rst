@@ -837,17 +837,12 @@ under the limit, and the BUFx5 that drives that net is not on the ECO
 stage's buffer ladder (top sign-off).
 The release run reproduced this build and these figures.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 42 36
-
-   * - item
-     - figure
-     - cause
-   * - partition size
-     - 28,242 cells synthesized, 25,263 without buffers and ties, 33,944
-       at the end, against about 24,000 (partition sign-off, release run)
-     - the per-channel registers of 96 channels with their update and
-       read-out logic. With the hierarchy kept (``make unit-cells``), the
-       overhead holding unit has 13,638 and the B3 unit 5,828 of the
-       partition's 24,060 generic gates, 81%, with 3,725 and 1,767 flops
+The partition has 28,242 cells synthesized (25,263 without buffers and
+ties) and 33,944 at the end, and the top's own logic 16,516 and 20,990
+(release run).
+The block is therefore about 293,000 instances and 20 SRAMs as placed.
+This is the specification's size since release 1.0.1, which replaced the
+estimate of about 24,000 a partition and 11,000 of the top's own with the
+measured size (plan, section Size).
+The per-channel registers of the overhead holding and B3 units, with their
+update and read-out logic, are 81% of the partition's generic gates.

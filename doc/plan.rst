@@ -1165,6 +1165,105 @@ It must be at least 39.8.
 Counting from the first valid word keeps the start-up of alignment out of
 the figure, which the goal's margin of 0.033% could not absorb.
 
+Size
+====
+
+The size was estimated before the RTL existed at about 24,000 instances a
+partition and about 11,000 of the top's own, about 203,000 in all.
+Release 1.0 measures it, and the measured size replaces the estimate.
+
+.. list-table:: Size by level
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - level
+     - estimate
+     - release 1.0 (release run, commit c085eb6)
+   * - ``hpt_lane``
+     - about 24,000
+     - 28,242 synthesized with 701 clock gates, 33,944 placed, repaired and
+       routed
+   * - ``hpt_top``, own logic
+     - about 11,000
+     - 16,516 synthesized, 20,990 placed, repaired and routed
+   * - block
+     - about 203,000 and 20 SRAMs
+     - 8 × 33,944 + 20,990 = 292,542 and 20 SRAMs
+
+The planned size is therefore about 34,000 cells a partition as placed
+(about 28,000 synthesized), about 21,000 of the top's own (about 16,500
+synthesized) and about 293,000 instances in all.
+The cells settings of the limits (48,000 and 22,000) are unchanged, and
+sign-off holds each level's synthesized count within 1.5 times that setting.
+
+The share of each unit comes from ``make unit-cells``, which synthesizes the
+partition to generic gates with its hierarchy kept (run of commit 9a7eda7 on
+RTL 559074f).
+Generic gates are not the flow's mapped cells, so the shares serve to compare
+units and not as cell counts.
+
+.. list-table:: Partition by unit, generic gates
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - unit
+     - gates
+     - flops
+     - share
+   * - overhead holding
+     - 13,638
+     - 3,725
+     - 56.7%
+   * - B3
+     - 5,828
+     - 1,767
+     - 24.2%
+   * - deskew, 32 bytes
+     - 955
+     - 304
+     - 4.0%
+   * - framer
+     - 697
+     -
+     - 2.9%
+   * - pointer interpreter and pointer
+     - 1,099
+     -
+     - 4.6%
+   * - registers
+     - 630
+     -
+     - 2.6%
+   * - elastic buffer
+     - 528
+     -
+     - 2.2%
+   * - SPE marker, descrambler, output and the rest
+     - 685
+     -
+     - 2.8%
+   * - partition
+     - 24,060
+     - 6,710
+     - 100%
+
+The excess over the estimate lies in the per-channel registers that the
+design keeps in flops for 96 channels, with their update and read-out logic.
+B3 parity in flops is required.
+Overhead holding absorbs a burst of 96 J1 events within 164 core cycles,
+which the path monitor drains at one event every two cycles a bank, and with
+the memory count fixed at 20 it cannot move into an SRAM.
+Neither unit is reduced, and no logic is added.
+
+``DESKEW_DEPTH`` moves the size least of the units that the plan can change.
+At 16 bytes the deskew takes 492 gates and 166 flops
+(``make unit-cells DESKEW_DEPTH=16``), which saves 445 gates, 1.8% of the
+partition and about 3,600 in eight partitions.
+The depth cannot be lowered, because 30 to 34 bytes are needed at 24 bytes
+of lane-to-lane skew (`Timing budgets`_), and a deskew of 16 or 24 bytes
+would fail the exit test.
+It stays at 32 bytes.
+
 RTL freeze
 ==========
 

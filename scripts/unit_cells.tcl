@@ -28,7 +28,12 @@ foreach name $block_stubs {
 }
 
 # generic gates with every unit kept, to share the size out by unit; the flow's flat mapping differs
-read_slang --keep-hierarchy --top $design --ignore-assertions {*}$blackboxes {*}$rtl_files
+# DESKEW_DEPTH, if given, sizes the partition's deskew for comparison; the build keeps the RTL's 32
+set parameters {}
+if {[info exists ::env(DESKEW_DEPTH)] && $::env(DESKEW_DEPTH) ne ""} {
+  lappend parameters -G DESKEW_DEPTH=$::env(DESKEW_DEPTH)
+}
+read_slang --keep-hierarchy --top $design --ignore-assertions {*}$parameters {*}$blackboxes {*}$rtl_files
 hierarchy -check -top $design
 synth -top $design
-tee -o $out/unit_cells.rpt stat
+tee -o $out/unit_cells$::env(SUFFIX).rpt stat

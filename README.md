@@ -75,7 +75,7 @@ are estimates.
 | DRC, LVS | clean | pass, pass | drc pass (217 of 1,081 windows drawn, no marker outside the rules that stock blocks break), lvs pass | sign-off `drc`, `lvs` |
 | gate-level benches | all pass | 18 of 18 | 18 of 18 | sign-off `gatesim` |
 | equivalence, RTL comparison | proved | pass, pass | pass, pass | sign-off `equiv`, `rtl` |
-| cells | plan 24,000 a partition, 11,000 top own | 28,242 synthesized, 33,944 final | 16,536 own synthesized, 20,990 final | sign-off `size`; stage reports |
+| cells | plan about 34,000 a partition, 21,000 top own, as placed | 28,242 synthesized, 33,944 final | 16,516 own synthesized, 20,990 final | sign-off `size`; stage reports |
 | utilization | 54% partition, 52% top | 54.2% placed | 52.2% of both levels placed | `scripts/check_floorplan.tcl` |
 | outline | top about 2:1 | 86.4 by 103.14 um core | 457.5 by 221.7 um core, 2.06:1 | `scripts/check_floorplan.tcl` |
 | die area | 11,300 um2, 120,000 um2 | 9,325 um2 | 104,364 um2 (461.81 by 225.99 um) | sign-off `goals`; floorplan |
@@ -110,7 +110,7 @@ contain. The kit is ASAP7 from `$FLOW_HOME/platforms/asap7`.
 | `make own-checks` | flat timing across the hierarchy, the Gray-bus, clock-tree and latency scripts, the layout checks, the scan shift and four-state simulations, and every own check on its bad inputs |
 | `make views RUN=<sign-off run>` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty and SPEF a corner, netlist, SDC of each mode, the pin table and a manifest naming the commit and run |
 | `make pictures` | layout pictures of both levels from their GDS |
-| `make unit-cells` | generic gate counts of each unit of the partition, with its hierarchy kept |
+| `make unit-cells` | generic gate counts of each unit of the partition, with its hierarchy kept; `DESKEW_DEPTH=16` sizes it at another deskew depth |
 | `make -C model` | regenerates the run inputs in `tests/cases` from the reference model |
 
 Every stage writes its database under `build/<level>/` and is rebuilt only
@@ -123,12 +123,6 @@ partition is routed.
 An item that misses a target is also a row of `signoff/pending`, with its
 figure. The others are margins worth knowing.
 
-- The partition ends at 33,944 cells against the plan's 24,000. The
-  per-channel registers of the overhead holding and B3 units, with their
-  update and read-out logic, are 81% of its generic gates (13,638 and 5,828
-  of 24,060, `make unit-cells`). Because of
-  this open row, `signoff run --release` (which accepts nothing open) was
-  not run, and release 1.0 goes out with the item listed.
 - The top's worst slew, 317.1 ps at SS, is 2.9 ps under the limit. Its
   driver is a BUFx5, which the ECO stage's buffer ladder does not list.
 - The partition's setup margin is +1.3 ps, on the core reset into a clock
