@@ -412,6 +412,12 @@ Top registers
      - R, write clears
      - 0x00
      - number of alignment restarts, saturating at 255
+   * - 0x0005
+     - PM_CONTROL
+     - RW
+     - 0x00
+     - bit 0 ``BLOCK_COUNT``: 0 counts bit errors, 1 counts errored blocks
+       (release 1.1). Bits 7:1 read 0.
 
 Alignment lost is set when alignment is dropped after it was declared.
 The skew alarm is set when the alignment control restarts alignment because
@@ -658,9 +664,11 @@ the newest J1 byte is in bits 127:120 and the oldest in bits 7:0.
    * - bits
      - count
    * - 15:0
-     - B3 errors, the sum of the error counts
+     - B3 errors, the sum of the error counts, or with ``BLOCK_COUNT`` at 1
+       the number of errored blocks
    * - 31:16
-     - REI-P
+     - REI-P, the sum of the far-end error counts, or with ``BLOCK_COUNT``
+       at 1 the number of far-end errored blocks
    * - 47:32
      - pointer increments
    * - 63:48
@@ -703,6 +711,8 @@ J1
 
 B3
   The error count is added to the B3 error counter.
+  With ``BLOCK_COUNT`` at 1, 1 is added when the error count is 1 to 8, and
+  0 when it is 0.
 
 C2
   The count is the number of equal frames in a row, the current one
@@ -722,6 +732,8 @@ G1
   is 5 after the event.
   G1 bits 7:4 are added to the REI-P counter when they are at most 8, and 0 is
   added otherwise.
+  With ``BLOCK_COUNT`` at 1, 1 is added when G1 bits 7:4 are 1 to 8, and 0
+  when they are 0 or 9 to 15.
 
 Pointer
   AIS-P becomes (state = AIS) and LOP-P becomes (state = LOP).
@@ -781,6 +793,44 @@ A counter update that falls between the host's read and its write of a
 cleared counter is lost.
 The expected trace and EXPECTED_C2 are used as they stand when an event is
 processed.
+
+Counting mode
+-------------
+
+``BLOCK_COUNT`` (PM_CONTROL bit 0, release 1.1) selects what a B3 or G1
+event adds to its counter.
+Every other field and counter, and the saturation at 0xFFFF, are the same in
+both modes.
+A change of the bit does not alter a counter's value.
+
+An event meets a write of PM_CONTROL in the order in which the banks drain
+the events, which is free between channels, and the write reaches the core
+side one ring synchronizer later or earlier.
+The outcome is therefore stated at the ports.
+The times are those of the channel's B3 byte or G1 byte on its lane's pins,
+and of the write's request and answer on the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - B3 or G1 byte of a channel
+     - counts by
+   * - arrives after the write's answer has left ``ring_out``
+     - the new value
+   * - arrived more than 8,192 ``core_clk`` cycles (7.71 us) before the
+       write's request reached ``ring_in``
+     - the old value
+   * - arrives between the two
+     - either value
+
+8,192 cycles cover the worst drain of the event path, a burst of every event
+type (J1, B3, C2, G1 and pointer) of all 768 channels: 3,840 events that the
+banks take at one every two cycles in the worst case, as if all were on one
+bank (7,680 cycles), and the lane pipeline ahead of them.
+A core reset returns the bit to 0.
+A write during the monitor sweep is answered busy and not executed, like
+every other access.
 
 Register fabric and ring
 ------------------------
