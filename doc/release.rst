@@ -1,4 +1,31 @@
-===========
+=============
+Release notes
+=============
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is release 1.0 under the release bars, tagged ``v1.0.1``.
+Its RTL, constraints, flow and sign-off configuration are those of release
+1.0, so its databases and views are the ones that the release run of commit
+c085eb6 built.
+
+``signoff run --release`` gave SIGNOFF PASS at both levels on those
+databases, with the locked limits beside the checkout: 29 checks passed at
+the partition and 30 at the top, ``lock`` among them
+(``runs/2026-12-26-release-bars.rst``).
+Every figure of release 1.0 below stands.
+
+The specification now states the measured size (plan, section Size): about
+34,000 cells a partition as placed (28,242 synthesized, 33,944 final), about
+21,000 of the top's own (16,516 and 20,990) and about 293,000 instances and
+20 SRAMs in all.
+The per-channel registers of the overhead holding and B3 units are 81% of the
+partition's generic gates (``make unit-cells``), and the deskew, at 32 bytes,
+is 4%, whose reduction to 16 bytes would save 1.8% and fail the exit test.
+The partition's size is therefore no longer an open item, and
+``signoff/pending`` is empty.
+
 Release 1.0
 ===========
 
@@ -28,7 +55,7 @@ are identical to those of the top build that passed sign-off on the flow of
 commit 13a5c3f.
 
 Figures
-=======
+-------
 
 At the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a corner is named,
 from the release run.
@@ -96,7 +123,7 @@ Figures that rest on the typical-only memory models are estimates.
      - pass on RTL and final netlists
 
 Hand-off
-========
+--------
 
 ``make views RUN="release run of c085eb6"`` writes the views of both
 levels from the release run's databases and extraction, and lists them with
@@ -126,7 +153,7 @@ The integration notes describe each view.
      - pin order as the neighbors read it: pin, side, layer and position
 
 Open items
-==========
+----------
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +166,8 @@ Open items
        24,000, with 701 clock gates inferred in synthesis. The per-channel
        registers of the overhead holding and B3 units, with their update and
        read-out logic, are 81% of the partition's generic gates
-       (``make unit-cells``).
+       (``make unit-cells``). Closed in release 1.0.1, which takes the
+       measured size into the specification.
    * - slew margin at the top
      - worst 317.1 ps against 320 ps, on a net driven by a BUFx5, which the
        ECO stage's buffer ladder does not list

@@ -399,6 +399,28 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 0
      - 16,536 synthesized, 20,990 final
      - 52.2% of both levels placed
+   * - release bars, ``signoff run --release`` with the lock judged
+     - 943b49c
+     - hpt_lane
+     - whole sign-off on the release run's databases, SIGNOFF PASS
+     - +1.3 ps in sign-off
+     - met
+     - +10.0 ps at FF in both modes
+     - 0
+     - 0
+     - 28,242 synthesized, 33,944 final
+     - 65.2% final
+   * - release bars, ``signoff run --release`` with the lock judged
+     - 943b49c
+     - hpt_top
+     - whole sign-off on the release run's databases, SIGNOFF PASS
+     - +15.5 ps in sign-off
+     - met
+     - +8.5 ps at FF in sign-off, every mode
+     - 0
+     - 0
+     - 16,516 synthesized, 20,990 final
+     - 52.2% of both levels placed
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -456,3 +478,6 @@ Records of the runs that decided something:
 - ``2026-12-26-release.rst``: the release run, ``make signoff`` from a clean
   checkout of commit c085eb6, which reproduced both signed-off builds and
   passed at both levels with every own check.
+- ``2026-12-26-release-bars.rst``: release 1.0.1, ``signoff run --release``
+  at both levels on the release run's databases with the locked limits
+  beside the checkout.

@@ -31,16 +31,17 @@ columns of the bank region between its twelve memories, the ring node (cyan)
 at the north end and the output stage (green) along the mapper pins.
 `make pictures` draws both levels from their final databases.
 
-**Status: signed off, release 1.0 (tag `v1.0`, commit c085eb6).**
-`make signoff` from a clean checkout of commit c085eb6 gave SIGNOFF PASS at
-both levels, with 28 checks passed at the partition and 29 at the top, and
-every own check passed (`runs/2026-12-26-release.rst`, release note in
-`doc/release.rst`). That run rebuilt both levels from synthesis with RTL
-frozen at commit 559074f and reproduced the earlier signed-off builds: the
-partition's netlist and views and the top's netlist are identical to those
-of the builds recorded in `runs/2026-12-25-partition-signoff.rst` and
-`runs/2026-12-26-top-port-crossings.rst`. One target of the plan stays open
-(the partition's size, below). The partition is 86.4 um by 103.14 um with
+**Status: signed off, release 1.0.1 (tag `v1.0.1`).** `signoff run
+--release` gave SIGNOFF PASS at both levels with the locked limits judged
+(`lock` passed), 29 checks passed at the partition and 30 at the top, on
+the databases of the release run of commit c085eb6 and the sign-off
+configuration of commit 943b49c (`runs/2026-12-26-release-bars.rst`). That
+release run, `make signoff` from a clean checkout, rebuilt both levels from
+synthesis with RTL frozen at commit 559074f, passed every own check, and
+reproduced the earlier signed-off builds (`runs/2026-12-26-release.rst`).
+Release 1.0.1 takes the measured size into the specification and leaves
+nothing open in `signoff/pending`. The release note is `doc/release.rst`.
+The partition is 86.4 um by 103.14 um with
 every pin on the edge that faces the top's central channel. The top puts the
 eight partitions in two rows of four with the bank region east, 457.5 um by
 221.7 um (2.06:1) at 52.2% of both levels.
@@ -60,7 +61,8 @@ At the slow corner (SS 0.63 V 100 C) with 5% OCV and the specification's
 uncertainties unless a corner is named. Figures come from the release
 run, `make signoff` from a clean checkout of commit c085eb6: the whole
 `signoff run` of each level and the project's own scripts on those runs; the
-checks across the hierarchy read both runs. Figures that rest on the typical-only SRAM views
+checks across the hierarchy read both runs. The `--release` runs of commit
+943b49c on the same databases gave the same sign-off figures. Figures that rest on the typical-only SRAM views
 are estimates.
 
 | target | limit | hpt_lane | hpt_top | source |
@@ -120,8 +122,8 @@ partition is routed.
 
 ## Open
 
-An item that misses a target is also a row of `signoff/pending`, with its
-figure. The others are margins worth knowing.
+No target is missed, and `signoff/pending` is empty. These are margins and
+weaknesses worth knowing.
 
 - The top's worst slew, 317.1 ps at SS, is 2.9 ps under the limit. Its
   driver is a BUFx5, which the ECO stage's buffer ladder does not list.
@@ -130,6 +132,8 @@ figure. The others are margins worth knowing.
 - The ECO stage's own repairs estimate changed nets from wire load models;
   slew is judged on the routed parasitics in the same stage
   (`runs/2026-12-26-top-port-crossings.rst`).
+- Mutants: 2 of 20 control mutants survive at the partition, and 3 of 30
+  and 4 of 20 at the top, within the limits (sign-off `mutants` notes).
 - The hand-off views: `make views` builds all 24 and the manifest from the
   release run's databases (manifest written at commit c085eb6). The exit
   test passes on the RTL and on the final netlists of both levels.
