@@ -10,6 +10,9 @@ files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.
 FLOW_LIB := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/pins.tcl flow/lib/reports.tcl flow/lib/scan.tcl
 LANE := build/hpt_lane
 TOP := build/hpt_top
+ECO := build/eco
+ECO_TREE := $(ECO)/tree
+ECO_PATCH := eco/block_count.patch
 
 include flow/checks.mk
 
@@ -17,7 +20,7 @@ include flow/checks.mk
 	synth-hpt_lane floorplan-hpt_lane place-hpt_lane cts-hpt_lane abstract-hpt_lane \
 	synth-hpt_top floorplan-hpt_top place-hpt_top power-sources \
 	cts-hpt_lane route-hpt_lane eco-hpt_lane final-hpt_lane cts-hpt_top route-hpt_top eco-hpt_top final-hpt_top final \
-	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells clean-flow FORCE
+	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells eco-tree eco-cases eco-synth eco-patch eco-final eco-own-checks clean-flow FORCE
 
 all: place
 
@@ -163,7 +166,7 @@ pictures: build/flow/hpt_lane.png build/flow/hpt_top.png
 # .ci/run gives make three jobs, so that the benches of both levels run beside the flow
 ci: ci-signoff ci-flow ci-early check-floorplan test-checks
 
-ci-signoff: ci-signoff-hpt_lane ci-signoff-hpt_top
+ci-signoff: ci-signoff-hpt_lane ci-signoff-hpt_top ci-signoff-hpt_top_eco
 
 ci-signoff-hpt_lane:
 	signoff run signoff/hpt_lane.toml --only lock,design,bench,coverage --out build/flow/ci/hpt_lane -j 3
@@ -171,6 +174,10 @@ ci-signoff-hpt_lane:
 # the top's mutants are drawn over every module of both levels
 ci-signoff-hpt_top:
 	signoff run signoff/hpt_top.toml --only lock,design,bench,coverage,mutants --out build/flow/ci/hpt_top -j 6
+
+# release 1.1: the patched design's sources and bench
+ci-signoff-hpt_top_eco: $(ECO)/hpt_top.json
+	signoff run signoff/hpt_top_eco.toml --only lock,design,bench --out build/flow/ci/hpt_top_eco -j 3
 
 ci-flow: $(LANE)/placed.odb
 	flow/check_flow.sh hpt_lane $(LANE)/placed.odb func
@@ -198,18 +205,20 @@ test-checks-all: $(LANE)/placed.odb $(TOP)/placed.odb
 SIGNOFF_RUNS := LANE=build/signoff/hpt_lane TOP=build/signoff/hpt_top
 STA := sta -no_init -no_splash -exit
 
+CHECKS := build/checks
+
 flat-timing:
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	  $(SIGNOFF_RUNS) MODE=$$mode CORNER=$$corner $(STA) scripts/flat_timing.tcl \
-	    > build/checks/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(FAIL|flat timing|clock |core_clk|lane_clk|ring_clk|all )' build/checks/flat_timing_$${mode}_$$corner.log; \
+	    > $(CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|flat timing|clock |core_clk|lane_clk|ring_clk|all )' $(CHECKS)/flat_timing_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 gray-bus clock-tree latency:
-	mkdir -p build/checks
-	$(SIGNOFF_RUNS) $(STA) scripts/$(subst -,_,$@).tcl > build/checks/$(subst -,_,$@).log 2>&1; \
-	  status=$$?; grep -v '^Warning' build/checks/$(subst -,_,$@).log | tail -40; exit $$status
+	mkdir -p $(CHECKS)
+	$(SIGNOFF_RUNS) $(STA) scripts/$(subst -,_,$@).tcl > $(CHECKS)/$(subst -,_,$@).log 2>&1; \
+	  status=$$?; grep -v '^Warning' $(CHECKS)/$(subst -,_,$@).log | tail -40; exit $$status
 
 # floorplan, pin, channel and threshold-voltage targets on the final databases
 check-layout: $(LANE)/final.odb $(TOP)/final.odb
@@ -278,6 +287,66 @@ signoff:
 	echo "== signoff run signoff/hpt_top.toml (build/checks/signoff_hpt_top.log)"; tail -45 build/checks/signoff_hpt_top.log; \
 	for target in $(OWN_HIERARCHY_CHECKS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
+
+# release 1.1: block error counting, an ECO on the released top. The patch is applied to a copy of the sources,
+# so that the released RTL and flow still build release 1.0.1
+ECO_SOURCES = $(shell find rtl model tb designs -type f -not -path '*/__pycache__/*' | sort) flow/synth.tcl flow/lib/kit.tcl flow/hpt_top/setup.tcl
+
+$(ECO)/tree.hash: FORCE
+	@flow/stamp.sh $@ $(ECO_PATCH) scripts/eco_design.py $(ECO_SOURCES)
+
+$(ECO)/hpt_top.json: $(ECO)/tree.hash
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl model tb designs flow tests $(ECO_TREE)/
+	patch -s -p1 -d $(ECO_TREE) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_TREE)/designs/hpt_top.json $(ECO_TREE) > $@
+
+# the patched top, synthesized by the released flow in the copy
+$(ECO)/synth.v: $(ECO)/hpt_top.json
+	cd $(ECO_TREE) && BLOCK=hpt_top OUT=$(CURDIR)/$(ECO) $(YOSYS) flow/synth.tcl > $(CURDIR)/$(ECO)/synth.log 2>&1 || (tail -20 $(CURDIR)/$(ECO)/synth.log; false)
+	@cat $(ECO)/synth_stat.rpt | grep -E "cells|Chip area" | head -3
+
+# the patch on the released top's final database: cones copied, new registers placed, clocked and stitched,
+# repairs, the changed nets routed, then fill and GDS as in the released flow
+ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef) $(LANE)/hpt_lane.lef
+
+$(ECO)/patch.hash: $(ECO)/synth.v $(TOP)/final.odb FORCE
+	@flow/stamp.sh $@ $(ECO)/synth.v $(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.v flow/eco_cones.py flow/eco_patch.tcl eco/setup.tcl \
+	  $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc constraints/hpt_top_shift.sdc
+
+$(ECO)/eco.odb: $(ECO)/patch.hash
+	python3 flow/eco_cones.py $(ECO)/synth.v $(TOP)/final.v $(ECO)/cones.json $(ECO_LEFS) | tee $(ECO)/cones.log
+	BLOCK=hpt_top OUT=$(ECO) START=$(TOP)/final.odb START_SPEF=$(TOP)/final.spef CONES=$(ECO)/cones.json $(OPENROAD) flow/eco_patch.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; false)
+
+$(ECO)/final.hash: $(ECO)/eco.odb FORCE
+	@flow/stamp.sh $@ $< flow/finish.tcl flow/gds.sh $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
+
+$(ECO)/final.odb: $(ECO)/final.hash
+	BLOCK=hpt_top OUT=$(ECO) CORNER=slow $(OPENROAD) flow/finish.tcl > $(ECO)/finish.log 2>&1 || (tail -20 $(ECO)/finish.log; false)
+	flow/gds.sh hpt_top $(ECO) > $(ECO)/gds.log 2>&1 || (tail -20 $(ECO)/gds.log; false)
+
+# the own checks on the ECO top and its sign-off run, across the hierarchy with the released partition
+eco-own-checks:
+	status=0; \
+	for target in $(OWN_HIERARCHY_CHECKS); do \
+	  $(MAKE) $$target CHECKS=build/checks/eco SIGNOFF_RUNS="LANE=build/signoff/hpt_lane TOP=build/signoff/hpt_top_eco" || status=1; \
+	done; \
+	for target in scan-shift-hpt_top four-state-hpt_top; do \
+	  $(MAKE) $$target CHECK_LANE_DATABASE=$(LANE)/final.odb CHECK_TOP_DATABASE=$(ECO)/final.odb || status=1; \
+	done; \
+	exit $$status
+
+# the run inputs of release 1.1, from the patched model; the bench reads them from the project's tests/cases
+eco-cases: $(ECO)/hpt_top.json
+	$(MAKE) -C $(ECO_TREE)/model
+	cp $(addprefix $(ECO_TREE)/tests/cases/,block_count.txt mode_change.txt block_reset.txt) tests/cases/
+
+eco-tree: $(ECO)/hpt_top.json
+eco-synth: $(ECO)/synth.v
+eco-patch: $(ECO)/eco.odb
+eco-final: $(ECO)/final.odb
 
 clean-flow:
 	rm -rf $(LANE) $(TOP) build/flow

@@ -12,6 +12,9 @@ Rows U1 to U6 come from a reading of the plan after the partition became
 129.6 um wide, with the figures of the first runs on that outline.
 Rows R10 to R12 come from a reading of the revised plan for the second
 floorplan, with the partitions in two rows, and change the plan.
+Rows E1 to E3 come from a reading of the block error counting change of
+release 1.1 against the released interface, RTL and flow, for operation,
+mode changes and budgets.
 Runs named ``test=...`` are runs of the top-level testbench.
 
 .. list-table::
@@ -285,3 +288,42 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - the project's clock-tree script on the sign-off netlists and SPEF of
        both levels, which reports the partition's own spread beside the
        hierarchy's, not yet run on the second floorplan
+   * - E1
+     - In each monitor bank ``b3_amount_q``, ``stage2_data_q[3:0]``,
+       ``increment_q`` and ``decrement_q`` load the same bits with no reset
+       or enable, and the top's flat synthesis merges them into one set of
+       flops. A block-mode selection in front of that set turns a G1 of
+       0x08 into 0x01, so RDI-P is never set, and a pointer event of 0x06
+       (LOP with an increment) reads as AIS-P with no increment counted.
+     - serious
+     - The change is placed against the released netlist. B3 block mode
+       keeps the mode in a register of its own, loaded beside the amount and
+       selected at the adder input, and ``rei_amount_q``, whose input is its
+       own, takes the selection in front of it.
+     - sign-off's equivalence of the ECO netlist against the patched RTL,
+       the ECO configuration's frozen table, and ``test=block_count`` with
+       ``BLOCK_COUNT`` at 1, in which RDI-P, C2, the trace, LOP-P, AIS-P and
+       the pointer counters behave as in release 1.0
+   * - E2
+     - The drain of a burst of B3 events from all 768 channels takes about
+       520 cycles in an order that the interface leaves free, and the write
+       of ``BLOCK_COUNT`` reaches the core side a cycle earlier or later with
+       the ring synchronizer's phase. A testbench written from the interface
+       cannot tell whether channel 500 with five errors adds 5 or 1 when the
+       write lands in that drain.
+     - serious
+     - The interface states the rule at the ports: a B3 or G1 byte that
+       arrives after the write's answer counts by the new value, one that
+       arrived more than 8,192 core cycles before the write's request by
+       the old value, and between the two either count is correct.
+     - ``test=mode_change``, with B3 and G1 bytes on both sides of
+       that window, checked exactly, and inside it, checked for either value
+   * - E3
+     - With the order "route the changed nets, then repair", a hold buffer
+       that the fast-corner repair puts on a new register's short input path
+       (the released top holds +8.5 ps) has nets that are never routed, so
+       the GDS has an open and LVS fails.
+     - minor
+     - The ECO stage repairs setup, hold and slew before it routes, and
+       routes every net whose pins changed or were added.
+     - sign-off's routing and LVS checks on the ECO database

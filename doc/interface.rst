@@ -807,8 +807,10 @@ An event meets a write of PM_CONTROL in the order in which the banks drain
 the events, which is free between channels, and the write reaches the core
 side one ring synchronizer later or earlier.
 The outcome is therefore stated at the ports.
-The times are those of the channel's B3 byte or G1 byte on its lane's pins,
-and of the write's request and answer on the ring.
+A B3 or G1 byte has arrived when its last bit is on its lane's pins, and
+arrives after the answer when its first bit comes after the answer's last
+byte has left ``ring_out``.
+The request is taken at its first byte on ``ring_in``.
 
 .. list-table::
    :header-rows: 1
@@ -828,7 +830,10 @@ and of the write's request and answer on the ring.
 type (J1, B3, C2, G1 and pointer) of all 768 channels: 3,840 events that the
 banks take at one every two cycles in the worst case, as if all were on one
 bank (7,680 cycles), and the lane pipeline ahead of them.
-A core reset returns the bit to 0.
+Events of one channel are processed in order, so once one of them counts by
+the new value, every later one does too.
+A core reset returns the bit to 0, and a ring reset alone leaves it as it
+is.
 A write during the monitor sweep is answered busy and not executed, like
 every other access.
 

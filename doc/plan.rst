@@ -1271,3 +1271,90 @@ The RTL is frozen at commit 559074f, whose last change holds the elastic
 buffer's handshake at its request during a core reset (review row T2).
 A later RTL change needs a reason from a report, a review or a failing test,
 and is recorded with it in runs/.
+
+Block error counting (release 1.1)
+==================================
+
+Path performance monitoring can count errored blocks in place of bit errors.
+With ``BLOCK_COUNT`` (PM_CONTROL bit 0) at 1, a B3 event adds 1 to the B3
+error counter when its error count is 1 to 8, and a G1 event adds 1 to REI-P
+when G1 bits 7:4 are 1 to 8.
+The register, the counts and the rule for a mode change in traffic are
+given in the interface specification.
+
+The change sits in the top alone, in the register fabric and the three
+monitor banks.
+The partition, its views and its sign-off are those of release 1.0.1.
+
+Placement against the released netlist
+--------------------------------------
+
+The top's flat synthesis merges registers that load the same value.
+In each bank ``b3_amount_q`` takes the same bits as ``stage2_data_q[3:0]``,
+``increment_q`` and ``decrement_q``, so the four share one set of flops,
+and logic in front of them would also change the C2, J1, G1 and pointer
+paths (review row E1).
+B3 block mode therefore keeps the mode in a register of its own,
+``b3_block_q``, loaded from ``BLOCK_COUNT`` beside the amount and selected
+at the adder input.
+``rei_amount_q`` has an input of its own and takes the selection in front of
+it.
+An event counts by the value that ``BLOCK_COUNT`` holds in the cycle in which
+its bank loads its amount.
+The three banks' ``b3_block_q`` have the same input, and synthesis merges
+them into one flop, so the change adds two registers: ``block_count_q`` in
+the register fabric and one ``b3_block_q``.
+
+ECO
+---
+
+The RTL, model and testbench changes are one patch in ``eco/``, which make
+applies to a copy of the sources.
+The released RTL and flow stay as they are, so make still builds release
+1.0.1.
+The ECO stage starts from the released top's final database:
+
+1. The patched top is synthesized by the released flow.
+2. Every register that the released netlist lacks is new, and every
+   register whose fan-in cone reaches a new register is changed. Their
+   cones are copied from the patched netlist into the database, with
+   register names matched, and each changed register's D input moves to its
+   new cone. No other register, memory, partition or port input changes,
+   which the stage checks.
+3. Released gates left without a load are removed.
+4. The new cells are placed at the mean of the cells they connect to and
+   legalized with every released cell fixed. Each new register joins the
+   clock leaf net of the nearest ``core_clk`` register and stands in that
+   register's scan chain just ahead of it.
+5. Setup, hold and slew are repaired, with margins of 5 ps, under the
+   released top's own slack, so that the released paths stay as they are.
+6. Every net whose pins changed or were added is routed again, and only
+   those (review row E3). Fill and GDS follow as in the released flow.
+
+.. list-table:: ECO bounds
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - quantity
+     - derivation
+     - bound
+   * - registers added
+     - ``block_count_q`` and one ``b3_block_q``
+     - 2
+   * - registers changed
+     - ``counters_q[15:0]`` and ``rei_amount_q[3:0]`` of each bank, and
+       ``answer_rdata_q[0]`` of the register fabric
+     - 61
+   * - cells added
+     - 789 cells in the cones of the changed and new registers in the
+       patched netlist, the two registers, and up to 50 repair buffers
+     - 850
+   * - cells removed
+     - 342 released gates whose only loads were the changed registers' old
+       cones, and room for the router's and the repairs' changes
+     - 400
+   * - nets rerouted
+     - 960 nets whose pins changed or were added, and 25% for the nets
+       whose wires the router moves beside them
+     - 1,200
+

@@ -1,0 +1,4 @@
+# repairs after the patch: margins under the released top's own slack (setup +15.5 ps, hold +8.5 ps at the fast
+# corner), so that they take the new paths and leave the released ones alone
+set eco_setup_margin 5
+set eco_hold_margin 5
