@@ -20,7 +20,7 @@ include flow/checks.mk
 	synth-hpt_lane floorplan-hpt_lane place-hpt_lane cts-hpt_lane abstract-hpt_lane \
 	synth-hpt_top floorplan-hpt_top place-hpt_top power-sources \
 	cts-hpt_lane route-hpt_lane eco-hpt_lane final-hpt_lane cts-hpt_top route-hpt_top eco-hpt_top final-hpt_top final \
-	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells eco-tree eco-cases eco-synth eco-patch eco-final eco-own-checks clean-flow FORCE
+	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells eco-tree eco-cases eco-synth eco-patch eco-final eco-frozen eco-own-checks clean-flow FORCE
 
 all: place
 
@@ -312,12 +312,15 @@ $(ECO)/synth.v: $(ECO)/hpt_top.json
 ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef) $(LANE)/hpt_lane.lef
 
+ECO_ALSO_COPIED = $(shell echo 'source eco/setup.tcl; puts $$eco_also_copied' | tclsh)
+
 $(ECO)/patch.hash: $(ECO)/synth.v $(TOP)/final.odb FORCE
 	@flow/stamp.sh $@ $(ECO)/synth.v $(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.v flow/eco_cones.py flow/eco_patch.tcl eco/setup.tcl \
 	  $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc constraints/hpt_top_shift.sdc
 
 $(ECO)/eco.odb: $(ECO)/patch.hash
-	python3 flow/eco_cones.py $(ECO)/synth.v $(TOP)/final.v $(ECO)/cones.json $(ECO_LEFS) | tee $(ECO)/cones.log
+	python3 flow/eco_cones.py $(ECO)/synth.v $(TOP)/final.v $(ECO)/cones.json $(ECO_LEFS) \
+	  $(foreach pattern,$(ECO_ALSO_COPIED),--also '$(pattern)') | tee $(ECO)/cones.log
 	BLOCK=hpt_top OUT=$(ECO) START=$(TOP)/final.odb START_SPEF=$(TOP)/final.spef CONES=$(ECO)/cones.json $(OPENROAD) flow/eco_patch.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; false)
 
 $(ECO)/final.hash: $(ECO)/eco.odb FORCE
@@ -326,6 +329,12 @@ $(ECO)/final.hash: $(ECO)/eco.odb FORCE
 $(ECO)/final.odb: $(ECO)/final.hash
 	BLOCK=hpt_top OUT=$(ECO) CORNER=slow $(OPENROAD) flow/finish.tcl > $(ECO)/finish.log 2>&1 || (tail -20 $(ECO)/finish.log; false)
 	flow/gds.sh hpt_top $(ECO) > $(ECO)/gds.log 2>&1 || (tail -20 $(ECO)/gds.log; false)
+
+# the ECO sign-off's frozen table: the registers added and the released gates removed, committed with this generator
+signoff/hpt_top_eco_frozen.toml: $(ECO)/final.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(TOP)/final.v $(ECO)/final.v $@
+
+eco-frozen: signoff/hpt_top_eco_frozen.toml
 
 # the own checks on the ECO top and its sign-off run, across the hierarchy with the released partition
 eco-own-checks:

@@ -1320,7 +1320,11 @@ The ECO stage starts from the released top's final database:
    cones are copied from the patched netlist into the database, with
    register names matched, and each changed register's D input moves to its
    new cone. No other register, memory, partition or port input changes,
-   which the stage checks.
+   which the stage checks. The cones of the trace CRC registers
+   (``crc_q``) are copied as well, although their function is unchanged:
+   resynthesis gives their 128-bit XOR trees another structure, and the
+   equivalence of the ECO netlist with the patched netlist is undecided on
+   two different parity trees (20 of 3,369 registers in the first pass).
 3. Released gates left without a load are removed.
 4. The new cells are placed at the mean of the cells they connect to and
    legalized with every released cell fixed. Each new register joins the
@@ -1331,30 +1335,4 @@ The ECO stage starts from the released top's final database:
 6. Every net whose pins changed or were added is routed again, and only
    those (review row E3). Fill and GDS follow as in the released flow.
 
-.. list-table:: ECO bounds
-   :header-rows: 1
-   :widths: 26 52 22
-
-   * - quantity
-     - derivation
-     - bound
-   * - registers added
-     - ``block_count_q`` and one ``b3_block_q``
-     - 2
-   * - registers changed
-     - ``counters_q[15:0]`` and ``rei_amount_q[3:0]`` of each bank, and
-       ``answer_rdata_q[0]`` of the register fabric
-     - 61
-   * - cells added
-     - 789 cells in the cones of the changed and new registers in the
-       patched netlist, the two registers, and up to 50 repair buffers
-     - 850
-   * - cells removed
-     - 342 released gates whose only loads were the changed registers' old
-       cones, and room for the router's and the repairs' changes
-     - 400
-   * - nets rerouted
-     - 960 nets whose pins changed or were added, and 25% for the nets
-       whose wires the router moves beside them
-     - 1,200
-
+ECO_BOUNDS_TABLE

@@ -2,3 +2,7 @@
 # corner), so that they take the new paths and leave the released ones alone
 set eco_setup_margin 5
 set eco_hold_margin 5
+
+# registers whose cones are copied as well, unchanged in function: resynthesis gives the trace CRC's XOR trees
+# another structure, and the equivalence of the ECO netlist with the patched netlist is then undecided on them
+set eco_also_copied {*.crc_q*}

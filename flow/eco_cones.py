@@ -1,11 +1,18 @@
+import argparse
+import fnmatch
 import json
 import re
-import sys
 
 # the logic that a functional ECO copies from the patched netlist into the released database: every register
 # that the released design lacks, and the fan-in cone of every register whose cone reaches one of them
-patched_file, released_file, out_file = sys.argv[1:4]
-lef_files = sys.argv[4:]
+parser = argparse.ArgumentParser()
+parser.add_argument("patched")
+parser.add_argument("released")
+parser.add_argument("out")
+parser.add_argument("lefs", nargs="+")
+parser.add_argument("--also", action="append", default=[], help="registers whose cones are copied as well")
+arguments = parser.parse_args()
+patched_file, released_file, out_file, lef_files = arguments.patched, arguments.released, arguments.out, arguments.lefs
 
 identifier = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\d+\])?)"
 part_select = re.compile(r"(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)\s*\[(\d+):(\d+)\]")
@@ -170,7 +177,8 @@ copied = set()
 changed = []
 for name in sorted(patched_registers):
     cells, leaves = cone(patched[name][1]["D"])
-    if name in new_registers or leaves & new_outputs:
+    also = any(fnmatch.fnmatchcase(register_name(name), pattern) for pattern in arguments.also)
+    if name in new_registers or leaves & new_outputs or also:
         copied |= cells
         if name not in new_registers:
             changed.append(name)

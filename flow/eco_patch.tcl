@@ -17,6 +17,24 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $removed_fill fill cells removed"
 
+# timing with the released wires as the released flow extracted them; the new nets are estimated by the
+# repairs. No extraction here: the extractor rewrites every wire in its own order, and the router then reads
+# violations across the die (runs/, record *Top ECO: only the touched nets routed again*)
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+foreach corner $corners {
+  read_spef -corner $corner $::env(START_SPEF)
+}
+
+# the incremental global route opens ahead of the patch, so that it sees every net the patch makes
+global_route -start_incremental
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -248,24 +266,8 @@ foreach register $registers {
   lappend stitched [[$register findITerm SI] getNet]
 }
 
-# timing with the released wires as the released flow extracted them; the new nets are estimated by the
-# repairs. No extraction here: the extractor rewrites every wire in its own order, and the router then reads
-# violations across the die (runs/, record *Top ECO: only the touched nets routed again*)
-set ::clock_tree_built 1
-read_sdc $sdc_func
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-foreach corner $corners {
-  read_spef -corner $corner $::env(START_SPEF)
-}
-
 # setup, hold and slew before any routing, so that every repair buffer is routed with the patch. The margins
 # stay below the released slack, so that the released paths are left as they are
-global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -max_passes 200
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 200

@@ -1,5 +1,6 @@
-include = ["signoff/hpt_top.limits.toml", "signoff/hpt_top_sources.toml"]
-# release 1.1: block error counting, an ECO on the released top. The design is the patched copy of the sources
+include = ["signoff/hpt_top.limits.toml", "signoff/hpt_top_sources.toml", "signoff/hpt_top_eco_frozen.toml"]
+# release 1.1: block error counting, an ECO on the released top. The design is the patched copy of the sources,
+# and the frozen table, generated from the ECO's netlist, keeps the released top's final database but for the patch
 design = "build/eco/hpt_top.json"
 
 [files]
@@ -185,9 +186,3 @@ reason = "release 1.1 changes the monitor banks and the register fabric alone; t
 [[mutants.keep]]
 module = "hpt_top"
 reason = "release 1.1 changes the monitor banks and the register fabric alone; this module is that of release 1.0.1, whose sign-off drew its mutants"
-
-# the released top's final database, kept but for the patch
-[frozen]
-start = "build/hpt_top/final.odb"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes the path monitor's counting and the register fabric alone; the partitions, the pins, the floorplan and the clock tree of release 1.0.1 stay as they are"
