@@ -1332,7 +1332,42 @@ The ECO stage starts from the released top's final database:
    register's scan chain just ahead of it.
 5. Setup, hold and slew are repaired, with margins of 5 ps, under the
    released top's own slack, so that the released paths stay as they are.
-6. Every net whose pins changed or were added is routed again, and only
-   those (review row E3). Fill and GDS follow as in the released flow.
+6. Every net whose pins changed or were added is routed again (review row
+   E3), with the signal nets of every released cell that abuts a new or
+   moved one. Such a cell gets another pin access pattern, and the first
+   full reroute stopped on two of their pins with no access point under
+   their old wires (DRT-1231). Clock nets keep their wires. Fill and GDS
+   follow as in the released flow.
 
-ECO_BOUNDS_TABLE
+.. list-table:: ECO bounds
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - quantity
+     - derivation
+     - bound
+   * - registers added
+     - ``block_count_q`` and one ``b3_block_q``
+     - 2
+   * - registers whose cones are copied
+     - ``counters_q[15:0]`` and ``rei_amount_q[3:0]`` of each bank and
+       ``answer_rdata_q[0]`` of the register fabric (61, changed), and the
+       21 ``crc_q`` of the banks (unchanged in function)
+     - 82
+   * - cells added
+     - 1,525 cells in those cones in the patched netlist, the two
+       registers, and up to 73 repair buffers
+     - 1,600
+   * - cells removed
+     - 1,046 released gates whose only loads were the old cones
+     - 1,100
+   * - nets rerouted
+     - 2,046 nets whose pins changed or were added and 3,374 signal nets of
+       the released cells beside the new ones, and a tenth more for the
+       wires that the router moves beside them
+     - 6,000
+   * - scan chains
+     - each new register joins one ``core_clk`` chain of at most 297 flops
+     - 400 flops a chain
+
+The bounds stand as goals in the ECO's sign-off configuration.

@@ -297,12 +297,16 @@ check_placement -verbose
 
 # every net whose pins changed or were added loses its wires and is routed again
 set touched {}
+set moved {}
+set moved_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
+  lappend moved $inst
+  dict set moved_names $name 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -318,6 +322,45 @@ foreach net $stitched {
   dict set touched [$net getName] $net
 }
 puts "eco: [dict size $touched] nets with changed pins"
+
+# a released cell that abuts a new or moved one gets another pin access pattern, and its pins can lose every
+# access point under their old wires (DRT-1231 on the first full reroute); its signal nets are routed again
+# too. Clock nets keep their wires
+set bin [expr {5 * $micron}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    set box [$inst getBBox]
+    dict lappend bins [list [$box yMin] [expr {[$box xMin] / $bin}]] $inst
+  }
+}
+set reach [expr {$micron / 2}]
+set neighbors 0
+foreach inst $moved {
+  set box [$inst getBBox]
+  for {set column [expr {([$box xMin] - $reach) / $bin - 1}]} {$column <= ([$box xMax] + $reach) / $bin} {incr column} {
+    if {![dict exists $bins [list [$box yMin] $column]]} {
+      continue
+    }
+    foreach other [dict get $bins [list [$box yMin] $column]] {
+      if {[dict exists $moved_names [$other getName]]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbors
+        }
+      }
+    }
+  }
+}
+puts "eco: $neighbors nets of released cells beside the new ones, [dict size $touched] nets routed again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

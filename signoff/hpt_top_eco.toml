@@ -186,3 +186,16 @@ reason = "release 1.1 changes the monitor banks and the register fabric alone; t
 [[mutants.keep]]
 module = "hpt_top"
 reason = "release 1.1 changes the monitor banks and the register fabric alone; this module is that of release 1.0.1, whose sign-off drew its mutants"
+
+# ECO bounds, derived in the plan (section Block error counting)
+[[goal]]
+figure = "cells_added"        # 1,525 cells in the copied cones and 2 registers, and up to 73 repair buffers
+max = 1600
+
+[[goal]]
+figure = "cells_removed"      # 1,046 released gates that only the old cones used
+max = 1100
+
+[[goal]]
+figure = "nets_rerouted"      # 2,046 nets with changed pins, 3,374 of the released cells beside the new ones, and a tenth more
+max = 6000

@@ -55,6 +55,18 @@ drop is 0.97%, and the clock-tree script reads core_clk at 482.2 to
 Flat timing, the Gray buses, the latency, the scan shift and four-state
 simulations and the floorplan script pass across the hierarchy.
 
+### Release 1.1, in progress
+
+Release 1.1 adds block error counting (`PM_CONTROL`, in `doc/interface.rst`)
+as an ECO on the released top; the partition is unchanged. The RTL, model
+and testbench change is one patch, `eco/block_count.patch`, which make
+applies to a copy of the sources, so `make signoff` still builds release
+1.0.1 as before. `make eco-final` synthesizes the patched top and builds the
+ECO top from the released top's final database, and its sign-off
+configuration is `signoff/hpt_top_eco.toml`. The patched bench passes all
+twelve runs in CI, the three new ones included. Release 1.1 is not signed
+off: the state of its sign-off is in `runs/2026-12-26-eco-block-count.rst`.
+
 ## Targets and results
 
 At the slow corner (SS 0.63 V 100 C) with 5% OCV and the specification's
@@ -112,6 +124,9 @@ contain. The kit is ASAP7 from `$FLOW_HOME/platforms/asap7`.
 | `make own-checks` | flat timing across the hierarchy, the Gray-bus, clock-tree and latency scripts, the layout checks, the scan shift and four-state simulations, and every own check on its bad inputs |
 | `make views RUN=<sign-off run>` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty and SPEF a corner, netlist, SDC of each mode, the pin table and a manifest naming the commit and run |
 | `make pictures` | layout pictures of both levels from their GDS |
+| `make eco-final` | release 1.1: the patched top synthesized in a copy of the sources and the ECO built on the released top's final database, in `build/eco` |
+| `make eco-own-checks` | release 1.1: flat timing, Gray-bus, clock-tree and latency scripts on the ECO's sign-off run, and the scan shift and four-state simulations of the ECO database |
+| `make eco-cases`, `make eco-frozen` | release 1.1: the new run inputs from the patched model, and the frozen table of the ECO's sign-off from its netlist |
 | `make unit-cells` | generic gate counts of each unit of the partition, with its hierarchy kept; `DESKEW_DEPTH=16` sizes it at another deskew depth |
 | `make -C model` | regenerates the run inputs in `tests/cases` from the reference model |
 
