@@ -1333,11 +1333,11 @@ The ECO stage starts from the released top's final database:
 5. Setup, hold and slew are repaired, with margins of 5 ps, under the
    released top's own slack, so that the released paths stay as they are.
 6. Every net whose pins changed or were added is routed again (review row
-   E3), with the signal nets of every released cell that abuts a new or
-   moved one. Such a cell gets another pin access pattern, and the first
-   full reroute stopped on two of their pins with no access point under
-   their old wires (DRT-1231). Clock nets keep their wires. Fill and GDS
-   follow as in the released flow.
+   E3), with the signal nets of every released cell within 1 um of a new or
+   moved one, in its row or the rows above and below. Such a cell gets
+   another pin access pattern, and two reroutes stopped on pins of such
+   cells with no access point under their old wires (DRT-1231). Clock nets
+   keep their wires. Fill and GDS follow as in the released flow.
 
 .. list-table:: ECO bounds
    :header-rows: 1
@@ -1362,10 +1362,10 @@ The ECO stage starts from the released top's final database:
      - 1,046 released gates whose only loads were the old cones
      - 1,100
    * - nets rerouted
-     - 2,046 nets whose pins changed or were added and 3,374 signal nets of
+     - 2,046 nets whose pins changed or were added and 6,877 signal nets of
        the released cells beside the new ones, and a tenth more for the
        wires that the router moves beside them
-     - 6,000
+     - 10,000
    * - scan chains
      - each new register joins one ``core_clk`` chain of at most 297 flops
      - 400 flops a chain

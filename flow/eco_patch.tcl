@@ -323,9 +323,10 @@ foreach net $stitched {
 }
 puts "eco: [dict size $touched] nets with changed pins"
 
-# a released cell that abuts a new or moved one gets another pin access pattern, and its pins can lose every
-# access point under their old wires (DRT-1231 on the first full reroute); its signal nets are routed again
-# too. Clock nets keep their wires
+# a released cell beside a new or moved one, in its row or the rows above and below, gets another pin access
+# pattern, and its pins can lose every access point under their old wires (DRT-1231 on two reroutes, the second
+# with the cells of the same row alone taken up); its signal nets are routed again too. Clock nets keep their
+# wires
 set bin [expr {5 * $micron}]
 set bins [dict create]
 foreach inst [$block getInsts] {
@@ -334,28 +335,33 @@ foreach inst [$block getInsts] {
     dict lappend bins [list [$box yMin] [expr {[$box xMin] / $bin}]] $inst
   }
 }
-set reach [expr {$micron / 2}]
+set reach $micron
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set neighbors 0
 foreach inst $moved {
   set box [$inst getBBox]
-  for {set column [expr {([$box xMin] - $reach) / $bin - 1}]} {$column <= ([$box xMax] + $reach) / $bin} {incr column} {
-    if {![dict exists $bins [list [$box yMin] $column]]} {
+  set bins_beside {}
+  foreach row_offset {-1 0 1} {
+    for {set column [expr {([$box xMin] - $reach) / $bin - 1}]} {$column <= ([$box xMax] + $reach) / $bin} {incr column} {
+      set key [list [expr {[$box yMin] + $row_offset * $row_height}] $column]
+      if {[dict exists $bins $key]} {
+        lappend bins_beside {*}[dict get $bins $key]
+      }
+    }
+  }
+  foreach other $bins_beside {
+    if {[dict exists $moved_names [$other getName]]} {
       continue
     }
-    foreach other [dict get $bins [list [$box yMin] $column]] {
-      if {[dict exists $moved_names [$other getName]]} {
-        continue
-      }
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] $net
-          incr neighbors
-        }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbors
       }
     }
   }

@@ -61,10 +61,23 @@ Both pins belong to released registers that abut new cells, on nets that the
 stage had not touched.
 A cell beside a new one gets another pin access pattern, and these two
 pins had no access point left under their old wires.
-The stage now also takes up the signal nets of every released cell that
-abuts a new or moved cell, 3,374 more nets, so 5,420 are routed again; clock
-nets keep their wires.
+The stage then also took up the signal nets of every released cell that
+abuts a new or moved cell in its row, 3,374 more nets, so 5,420 were routed
+again; clock nets kept their wires.
 
 Third pass
 ----------
+
+The router went from 12,049 violations after its first pass to 591 after the
+second, and stopped in the third on a pin of a released register beside the
+new cells but in another row::
+
+    [ERROR DRT-1231] Pin u_path_monitor.g_bank\[0\].u_bank.received_q\[37\]$_DFF_P_/D does not have access point
+
+The stage now takes up the signal nets of every released cell within 1 um of
+a new or moved cell in its row and the rows above and below: 6,877 nets
+beside the 2,046 with changed pins, 8,923 in all.
+
+Fourth pass
+-----------
 

@@ -197,5 +197,5 @@ figure = "cells_removed"      # 1,046 released gates that only the old cones use
 max = 1100
 
 [[goal]]
-figure = "nets_rerouted"      # 2,046 nets with changed pins, 3,374 of the released cells beside the new ones, and a tenth more
-max = 6000
+figure = "nets_rerouted"      # 2,046 nets with changed pins, 6,877 of the released cells beside the new ones, and a tenth more
+max = 10000
