@@ -81,3 +81,71 @@ beside the 2,046 with changed pins, 8,923 in all.
 Fourth pass
 -----------
 
+The router went from 12,399 violations after its first pass to about 870
+in the third, and stopped again::
+
+    [ERROR DRT-1231] Pin u_path_monitor.g_bank\[0\].u_bank.received_q\[3\]$_DFF_P_/D does not have access point
+
+This pin's net was among the 8,923 whose wires were taken up, so old wires
+are not the cause.
+The new cells were legalized against released registers of the bank's read
+registers, and a new cell that abuts such a register can leave its D pin
+with no access point at all.
+The next pass is to keep the new cells from abutting released cells
+(placement padding on the new cells before legalization) and to take up
+only the nets with changed pins again. If a pin is still left without an
+access point, the nets of the pins that the router names are taken up and
+routed again, as the closing traps of sign-off describe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - commit
+     - nets routed again
+     - router violations
+     - result
+   * - first
+     - e39913d
+     - 960
+     - 0
+     - the 791 new nets left unrouted
+   * - second
+     - 3e2c199
+     - 2,046
+     - 10,219, then 680
+     - stopped, DRT-1231 on two pins in the same row as new cells
+   * - third
+     - 474282e
+     - 5,420
+     - 12,049, then 591
+     - stopped, DRT-1231 on a pin one row away
+   * - fourth
+     - 9fd3360
+     - 8,923
+     - 12,399, then about 870
+     - stopped, DRT-1231 on a pin whose net was taken up
+
+Not run or not checked
+----------------------
+
+- No ECO database is routed. The ECO's whole ``signoff run`` has not run on
+  one. The trial run on the first pass was stopped after the checks above,
+  once the unrouted nets were found.
+- The scan shift and four-state simulations of the ECO database have not
+  run to the end. The one on the first pass was cut short when another run
+  of the same check emptied its folder.
+- Flat timing, the Gray-bus, clock-tree and latency scripts across the
+  hierarchy (``make eco-own-checks``) need the ECO's sign-off run and have
+  not run.
+- ``make views`` for the ECO top, the release target from a clean checkout,
+  and ``signoff run --release`` on the ECO configuration have not run.
+
+What stands
+-----------
+
+- The patched bench passes all twelve runs in CI, including the three new
+  ones. The new runs fail on the released RTL and on a copy with the block
+  selection in front of the merged flop (review row E1).
+- The released design is unchanged: ``make signoff`` builds release 1.0.1
+  with the same sources, and CI keeps testing it.

@@ -421,6 +421,50 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 0
      - 16,516 synthesized, 20,990 final
      - 52.2% of both levels placed
+   * - release 1.1 ECO, first pass
+     - e39913d
+     - hpt_top ECO
+     - ECO route, trial sign-off: parasitics, frozen and equiv failed
+     - met (stage report)
+     - met
+     - one repair at +1.5 ps
+     -
+     - 0 after the reroute of 960 nets, but the 791 new nets unrouted
+     - 791 cells added, 342 removed
+     -
+   * - release 1.1 ECO, second pass
+     - 3e2c199
+     - hpt_top ECO
+     - stopped in detailed route (DRT-1231)
+     - met (repairs)
+     - met
+     - met at 5 ps margin
+     -
+     - 680 after the second router pass
+     - 1,527 cells added, 1,046 removed
+     -
+   * - release 1.1 ECO, third pass
+     - 474282e
+     - hpt_top ECO
+     - stopped in detailed route (DRT-1231)
+     - met (repairs)
+     - met
+     - met at 5 ps margin
+     -
+     - 591 after the second router pass
+     - 1,527 cells added, 1,046 removed
+     -
+   * - release 1.1 ECO, fourth pass
+     - 9fd3360
+     - hpt_top ECO
+     - stopped in detailed route (DRT-1231)
+     - met (repairs)
+     - met
+     - met at 5 ps margin
+     -
+     - about 870 in the third router pass
+     - 1,527 cells added, 1,046 removed
+     -
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -481,3 +525,7 @@ Records of the runs that decided something:
 - ``2026-12-26-release-bars.rst``: release 1.0.1, ``signoff run --release``
   at both levels on the release run's databases with the locked limits
   beside the checkout.
+- ``2026-12-26-eco-block-count.rst``: release 1.1, the block error counting
+  ECO on the released top: the new nets left unrouted, the trace CRC cones
+  copied for equivalence, and the reroutes that stopped on pins without an
+  access point.

@@ -65,7 +65,10 @@ applies to a copy of the sources, so `make signoff` still builds release
 ECO top from the released top's final database, and its sign-off
 configuration is `signoff/hpt_top_eco.toml`. The patched bench passes all
 twelve runs in CI, the three new ones included. Release 1.1 is not signed
-off: the state of its sign-off is in `runs/2026-12-26-eco-block-count.rst`.
+off, and no ECO database is routed yet: the detailed router stops on a
+released register's pin that is left without an access point beside the new
+cells (DRT-1231). The passes so far and the next step are in
+`runs/2026-12-26-eco-block-count.rst`.
 
 ## Targets and results
 
