@@ -20,7 +20,7 @@ include flow/checks.mk
 	synth-hpt_lane floorplan-hpt_lane place-hpt_lane cts-hpt_lane abstract-hpt_lane \
 	synth-hpt_top floorplan-hpt_top place-hpt_top power-sources \
 	cts-hpt_lane route-hpt_lane eco-hpt_lane final-hpt_lane cts-hpt_top route-hpt_top eco-hpt_top final-hpt_top final \
-	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells eco-tree eco-cases eco-synth eco-patch eco-final eco-frozen eco-own-checks clean-flow FORCE
+	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells eco-tree eco-cases eco-synth eco-patch eco-final eco-frozen eco-own-checks eco-frozen-check views-eco clean-flow FORCE
 
 all: place
 
@@ -246,26 +246,44 @@ $(TOP)/hpt_top.lef: $(TOP)/abstract.hash
 	done
 
 # hand-off views of both levels: GDS, LEF, Liberty and SPEF at each corner, netlist, the SDC of each mode, the pin
-# table and the manifest; the SPEF is the sign-off run's extraction, so RUN names that run
-views: $(LANE)/hpt_lane.lef $(TOP)/hpt_top.lef
-	rm -rf build/views
-	mkdir -p build/views
-	for block in hpt_lane hpt_top; do \
-	  cp build/$$block/final.gds build/views/$$block.gds; \
-	  cp build/$$block/final.v build/views/$$block.v; \
-	  cp build/signoff/$$block/parasitics/SS.spef build/views/$${block}_slow.spef; \
-	  cp build/signoff/$$block/parasitics/TT.spef build/views/$${block}_typical.spef; \
-	  cp build/signoff/$$block/parasitics/FF.spef build/views/$${block}_fast.spef; \
-	  cp build/$$block/$$block.lef build/$$block/$${block}_slow.lib build/$$block/$${block}_typical.lib build/$$block/$${block}_fast.lib build/views/; \
-	  cp constraints/$${block}_func.sdc constraints/$${block}_shift.sdc build/views/; \
-	  DATABASE=build/$$block/final.odb OUT=build/views/$${block}_pins.csv $(OPENROAD) scripts/pin_table.tcl || exit 1; \
+# table and the manifest; the SPEF is the sign-off run's extraction, so RUN names that run. Release 1.1 has the
+# partition of release 1.0.1 and the ECO top
+define write_views
+	rm -rf $(1)
+	mkdir -p $(1)
+	for level in hpt_lane:$(LANE):build/signoff/hpt_lane hpt_top:$(2):$(3); do \
+	  IFS=: read block folder run <<< "$$level"; \
+	  cp $$folder/final.gds $(1)/$$block.gds; \
+	  cp $$folder/final.v $(1)/$$block.v; \
+	  cp $$run/parasitics/SS.spef $(1)/$${block}_slow.spef; \
+	  cp $$run/parasitics/TT.spef $(1)/$${block}_typical.spef; \
+	  cp $$run/parasitics/FF.spef $(1)/$${block}_fast.spef; \
+	  cp $$folder/$$block.lef $$folder/$${block}_slow.lib $$folder/$${block}_typical.lib $$folder/$${block}_fast.lib $(1)/; \
+	  cp constraints/$${block}_func.sdc constraints/$${block}_shift.sdc $(1)/; \
+	  DATABASE=$$folder/final.odb OUT=$(1)/$${block}_pins.csv $(OPENROAD) scripts/pin_table.tcl || exit 1; \
 	done
-	scripts/views_manifest.sh build/views "$(RUN)"
+	RELEASE=$(4) scripts/views_manifest.sh $(1) "$(RUN)"
+endef
 
-# the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own checks. The
-# partition's sign-off runs beside the top's flow (5 and 8 threads, each pinned), and the own checks that read only
-# the final databases beside the top's sign-off; the checks across the hierarchy read the top's sign-off run, so
-# they come last. Every step runs even when one before it fails, and the target fails if any did
+views: $(LANE)/hpt_lane.lef $(TOP)/hpt_top.lef
+	$(call write_views,build/views,$(TOP),build/signoff/hpt_top,1.0.1)
+
+$(ECO)/abstract.hash: $(ECO)/final.odb FORCE
+	@flow/stamp.sh $@ $< flow/abstract.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
+
+$(ECO)/hpt_top.lef: $(ECO)/abstract.hash
+	for corner in slow typical fast; do \
+	  BLOCK=hpt_top OUT=$(ECO) CORNER=$$corner SOURCE=final $(OPENROAD) flow/abstract.tcl > $(ECO)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+views-eco: $(LANE)/hpt_lane.lef $(ECO)/hpt_top.lef
+	$(call write_views,build/views_eco,$(ECO),build/signoff/hpt_top_eco,1.1)
+
+# the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own checks, and
+# then release 1.1, the ECO on the released top, with its own sign-off and checks. The partition's sign-off runs
+# beside the top's flow (5 and 8 threads, each pinned), and the ECO stage and the own checks that read only the final
+# databases beside the top's sign-off; the checks across the hierarchy read the sign-off runs, so they follow them.
+# Every step runs even when one before it fails, and the target fails if any did
 OWN_DATABASE_CHECKS := check-layout test-checks-all
 OWN_SIMULATION_CHECKS := scan-shift four-state
 OWN_HIERARCHY_CHECKS := flat-timing gray-bus clock-tree latency
@@ -279,13 +297,20 @@ signoff:
 	wait $$lane || status=1; \
 	echo "== signoff run signoff/hpt_lane.toml (build/checks/signoff_hpt_lane.log)"; tail -45 build/checks/signoff_hpt_lane.log; \
 	signoff run signoff/hpt_top.toml -j 8 > build/checks/signoff_hpt_top.log 2>&1 & top=$$!; \
+	$(MAKE) eco-final > build/checks/eco_final.log 2>&1 & eco=$$!; \
 	for target in $(OWN_DATABASE_CHECKS); do $(MAKE) $$target || status=1; done; \
 	for target in $(OWN_SIMULATION_CHECKS); do \
 	  $(MAKE) $$target CHECK_LANE_DATABASE=$(LANE)/final.odb CHECK_TOP_DATABASE=$(TOP)/final.odb || status=1; \
 	done; \
 	wait $$top || status=1; \
 	echo "== signoff run signoff/hpt_top.toml (build/checks/signoff_hpt_top.log)"; tail -45 build/checks/signoff_hpt_top.log; \
-	for target in $(OWN_HIERARCHY_CHECKS); do $(MAKE) $$target || status=1; done; \
+	wait $$eco || status=1; \
+	echo "== make eco-final (build/checks/eco_final.log)"; tail -20 build/checks/eco_final.log; \
+	signoff run signoff/hpt_top_eco.toml -j 8 > build/checks/signoff_hpt_top_eco.log 2>&1 & eco_signoff=$$!; \
+	for target in $(OWN_HIERARCHY_CHECKS) eco-frozen-check; do $(MAKE) $$target || status=1; done; \
+	wait $$eco_signoff || status=1; \
+	echo "== signoff run signoff/hpt_top_eco.toml (build/checks/signoff_hpt_top_eco.log)"; tail -45 build/checks/signoff_hpt_top_eco.log; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 # release 1.1: block error counting, an ECO on the released top. The patch is applied to a copy of the sources,
@@ -315,13 +340,33 @@ ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_22
 ECO_ALSO_COPIED = $(shell echo 'source eco/setup.tcl; puts $$eco_also_copied' | tclsh)
 
 $(ECO)/patch.hash: $(ECO)/synth.v $(TOP)/final.odb FORCE
-	@flow/stamp.sh $@ $(ECO)/synth.v $(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.v flow/eco_cones.py flow/eco_patch.tcl eco/setup.tcl \
+	@flow/stamp.sh $@ $(ECO)/synth.v $(TOP)/final.odb $(TOP)/final.v flow/eco_cones.py flow/eco_patch.tcl eco/setup.tcl \
 	  $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc constraints/hpt_top_shift.sdc
 
-$(ECO)/eco.odb: $(ECO)/patch.hash
+$(ECO)/eco_placed.odb: $(ECO)/patch.hash
 	python3 flow/eco_cones.py $(ECO)/synth.v $(TOP)/final.v $(ECO)/cones.json $(ECO_LEFS) \
 	  $(foreach pattern,$(ECO_ALSO_COPIED),--also '$(pattern)') | tee $(ECO)/cones.log
-	BLOCK=hpt_top OUT=$(ECO) START=$(TOP)/final.odb START_SPEF=$(TOP)/final.spef CONES=$(ECO)/cones.json $(OPENROAD) flow/eco_patch.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; false)
+	BLOCK=hpt_top OUT=$(ECO) START=$(TOP)/final.odb CONES=$(ECO)/cones.json $(OPENROAD) flow/eco_patch.tcl > $(ECO)/patch.log 2>&1 || (tail -20 $(ECO)/patch.log; false)
+
+$(ECO)/route.hash: $(ECO)/eco_placed.odb FORCE
+	@flow/stamp.sh $@ $< flow/eco_route.tcl eco/setup.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
+
+$(ECO)/eco_routed.odb: $(ECO)/route.hash
+	BLOCK=hpt_top OUT=$(ECO) $(OPENROAD) flow/eco_route.tcl > $(ECO)/route.log 2>&1 || (tail -20 $(ECO)/route.log; false)
+
+# the patch repaired on its routed wires, and the nets that the repairs change routed again
+$(ECO)/repair.hash: $(ECO)/eco_routed.odb FORCE
+	@flow/stamp.sh $@ $< $(TOP)/final.v flow/eco_repair.tcl eco/setup.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc constraints/hpt_top_shift.sdc
+
+$(ECO)/eco_repaired.odb: $(ECO)/repair.hash
+	BLOCK=hpt_top OUT=$(ECO) RELEASED_NETLIST=$(TOP)/final.v $(OPENROAD) flow/eco_repair.tcl > $(ECO)/repair.log 2>&1 || (tail -20 $(ECO)/repair.log; false)
+
+# drivers over the slew target swapped to their SLVT flavour in place
+$(ECO)/slew.hash: $(ECO)/eco_repaired.odb FORCE
+	@flow/stamp.sh $@ $< flow/eco_slew.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
+
+$(ECO)/eco.odb: $(ECO)/slew.hash
+	BLOCK=hpt_top OUT=$(ECO) $(OPENROAD) flow/eco_slew.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; false)
 
 $(ECO)/final.hash: $(ECO)/eco.odb FORCE
 	@flow/stamp.sh $@ $< flow/finish.tcl flow/gds.sh $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
@@ -336,12 +381,18 @@ signoff/hpt_top_eco_frozen.toml: $(ECO)/final.odb scripts/eco_frozen.py
 
 eco-frozen: signoff/hpt_top_eco_frozen.toml
 
+# the committed frozen table against the one that this build's netlists give
+eco-frozen-check: $(ECO)/final.odb
+	python3 scripts/eco_frozen.py $(TOP)/final.v $(ECO)/final.v $(ECO)/frozen.toml
+	cmp signoff/hpt_top_eco_frozen.toml $(ECO)/frozen.toml || (echo "eco-frozen-check: signoff/hpt_top_eco_frozen.toml is not this build's; run make eco-frozen"; false)
+
 # the own checks on the ECO top and its sign-off run, across the hierarchy with the released partition
 eco-own-checks:
 	status=0; \
 	for target in $(OWN_HIERARCHY_CHECKS); do \
 	  $(MAKE) $$target CHECKS=build/checks/eco SIGNOFF_RUNS="LANE=build/signoff/hpt_lane TOP=build/signoff/hpt_top_eco" || status=1; \
 	done; \
+	BLOCK=hpt_top OUT=$(ECO) CORNER=slow STAGE=route DATABASE=$(ECO)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	for target in scan-shift-hpt_top four-state-hpt_top; do \
 	  $(MAKE) $$target CHECK_LANE_DATABASE=$(LANE)/final.odb CHECK_TOP_DATABASE=$(ECO)/final.odb || status=1; \
 	done; \

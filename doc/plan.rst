@@ -1326,18 +1326,36 @@ The ECO stage starts from the released top's final database:
    equivalence of the ECO netlist with the patched netlist is undecided on
    two different parity trees (20 of 3,369 registers in the first pass).
 3. Released gates left without a load are removed.
-4. The new cells are placed at the mean of the cells they connect to and
-   legalized with every released cell fixed. Each new register joins the
-   clock leaf net of the nearest ``core_clk`` register and stands in that
-   register's scan chain just ahead of it.
-5. Setup, hold and slew are repaired, with margins of 5 ps, under the
-   released top's own slack, so that the released paths stay as they are.
-6. Every net whose pins changed or were added is routed again (review row
-   E3), with the signal nets of every released cell within 1 um of a new or
-   moved one, in its row or the rows above and below. Such a cell gets
-   another pin access pattern, and two reroutes stopped on pins of such
-   cells with no access point under their old wires (DRT-1231). Clock nets
-   keep their wires. Fill and GDS follow as in the released flow.
+4. The new cells are placed at the mean of the cells they connect to, then
+   moved in twenty rounds to the mean of every cell they connect to, new
+   cells included, so that a chain of new cells lies between its released
+   ends. They are legalized with every released cell fixed. Each new
+   register joins the clock leaf net of the nearest ``core_clk`` register
+   and stands in that register's scan chain just ahead of it.
+5. Setup, hold and slew are repaired with margins of 5 ps, under the
+   released top's own slack. The repairs see every wire estimated from the
+   placement, since the released extraction has no wire for a new net, and
+   they hold every released cell and every released net that no new cell
+   reaches, so that only the patch changes.
+6. The wires of every net whose pins changed or were added are taken up
+   (review row E3), and with them every other wire, while the global
+   router's guides are kept. The detailed router then starts as in the
+   released flow. An incremental route on the released wires stopped four
+   times with DRT-1231 on released nets that the patch does not touch,
+   with the same access points on their pins as in the released route.
+7. The patch is repaired again on its routed and extracted wires, with a
+   setup margin of 15 ps (the released ECO stage's) and the hold margin of
+   5 ps, again holding every released cell but the registers, which stay
+   free so that a buffer can stand in front of a changed register's input,
+   and are never resized. The placement estimates had left the new cones'
+   slowest paths 55 ps short. A released driver whose net the patch loaded
+   past the 300 ps slew target keeps its released loads and the patch's
+   loads go behind a buffer of their own. The nets that these repairs
+   change are routed again on the wires of step 6.
+8. A driver whose net still reaches the slew target takes the SLVT flavour
+   of its cell in place, with no change of placement or wires: the whole
+   reroute moved released nets up to 0.7 ps over the 320 ps limit. Fill and
+   GDS follow as in the released flow.
 
 .. list-table:: ECO bounds
    :header-rows: 1
@@ -1362,10 +1380,9 @@ The ECO stage starts from the released top's final database:
      - 1,046 released gates whose only loads were the old cones
      - 1,100
    * - nets rerouted
-     - 2,046 nets whose pins changed or were added and 6,877 signal nets of
-       the released cells beside the new ones, and a tenth more for the
-       wires that the router moves beside them
-     - 10,000
+     - every signal and clock net of the top (23,436 in the router's count),
+       of which 2,047 have pins that changed or were added
+     - 23,500
    * - scan chains
      - each new register joins one ``core_clk`` chain of at most 297 flops
      - 400 flops a chain

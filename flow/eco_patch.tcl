@@ -17,20 +17,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $removed_fill fill cells removed"
 
-# timing with the released wires as the released flow extracted them; the new nets are estimated by the
-# repairs. No extraction here: the extractor rewrites every wire in its own order, and the router then reads
-# violations across the die (runs/, record *Top ECO: only the touched nets routed again*)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-foreach corner $corners {
-  read_spef -corner $corner $::env(START_SPEF)
-}
 
 # the incremental global route opens ahead of the patch, so that it sees every net the patch makes
 global_route -start_incremental
@@ -225,6 +220,31 @@ if {[llength $unplaced]} {
   error "eco: [llength $unplaced] new cells connect to nothing placed"
 }
 
+# then relaxed: each new cell moves to the mean of every cell it connects to, new ones included, so that a chain of
+# new cells lies between its released ends and not in a heap beside one of them
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $added {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net eq $scan_enable} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [pin_point $other] px py
+          incr x $px
+          incr y $py
+          incr count
+        }
+      }
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  }
+}
+
 # only new cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
@@ -266,8 +286,38 @@ foreach register $registers {
   lappend stitched [[$register findITerm SI] getNet]
 }
 
-# setup, hold and slew before any routing, so that every repair buffer is routed with the patch. The margins
-# stay below the released slack, so that the released paths are left as they are
+# setup, hold and slew before any routing, so that every repair buffer is routed with the patch. The repairs see
+# every wire estimated from the placement, since the released extraction has no wires for the new nets (the
+# first passes' repairs saw none of their delay), and they may change the patch alone: released cells, and
+# released nets that no new cell reaches, are held. The margins stay below the released slack
+set patch_cells [dict create]
+foreach inst $added {
+  dict set patch_cells [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+    continue
+  }
+  set reached 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $patch_cells [[$iterm getInst] getName]]} {
+      set reached 1
+      break
+    }
+  }
+  if {!$reached} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+estimate_parasitics -placement
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -max_passes 200
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 200
@@ -279,6 +329,11 @@ read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+foreach object $held {
+  $object setDoNotTouch 0
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -297,16 +352,12 @@ check_placement -verbose
 
 # every net whose pins changed or were added loses its wires and is routed again
 set touched {}
-set moved {}
-set moved_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
-  lappend moved $inst
-  dict set moved_names $name 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -323,50 +374,6 @@ foreach net $stitched {
 }
 puts "eco: [dict size $touched] nets with changed pins"
 
-# a released cell beside a new or moved one, in its row or the rows above and below, gets another pin access
-# pattern, and its pins can lose every access point under their old wires (DRT-1231 on two reroutes, the second
-# with the cells of the same row alone taken up); its signal nets are routed again too. Clock nets keep their
-# wires
-set bin [expr {5 * $micron}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} {
-    set box [$inst getBBox]
-    dict lappend bins [list [$box yMin] [expr {[$box xMin] / $bin}]] $inst
-  }
-}
-set reach $micron
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbors 0
-foreach inst $moved {
-  set box [$inst getBBox]
-  set bins_beside {}
-  foreach row_offset {-1 0 1} {
-    for {set column [expr {([$box xMin] - $reach) / $bin - 1}]} {$column <= ([$box xMax] + $reach) / $bin} {incr column} {
-      set key [list [expr {[$box yMin] + $row_offset * $row_height}] $column]
-      if {[dict exists $bins $key]} {
-        lappend bins_beside {*}[dict get $bins $key]
-      }
-    }
-  }
-  foreach other $bins_beside {
-    if {[dict exists $moved_names [$other getName]]} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbors
-      }
-    }
-  }
-}
-puts "eco: $neighbors nets of released cells beside the new ones, [dict size $touched] nets routed again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -375,23 +382,5 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion
 global_connect
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
-set rounds 0
-while {[check_antennas] && $rounds < 2} {
-  repair_antennas -ratio_margin 30
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
-  incr rounds
-}
-check_antennas -report_file $out/eco_antennas.rpt
-global_connect
-write_db $out/eco.odb.partial
-file rename -force $out/eco.odb.partial $out/eco.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/eco.spef
-}
-source flow/lib/reports.tcl
-report_stage eco
+write_db $out/eco_placed.odb.partial
+file rename -force $out/eco_placed.odb.partial $out/eco_placed.odb

@@ -97,6 +97,101 @@ only the nets with changed pins again. If a pin is still left without an
 access point, the nets of the pins that the router names are taken up and
 routed again, as the closing traps of sign-off describe.
 
+Fifth pass
+----------
+
+The stage was split at the global route: ``flow/eco_patch.tcl`` writes
+``eco_placed.odb`` with the guides, and ``flow/eco_route.tcl`` takes up wires
+and runs the detailed router, so that a route can start again without the
+patch.
+Two routes ran side by side from one patched placement, in which the new
+cells had one site of padding on each side.
+
+With only the 2,046 nets whose pins changed taken up, the router went from
+10,103 violations to 616 and stopped in its third pass on the same pin as
+before::
+
+    [ERROR DRT-1231] Pin u_path_monitor.g_bank\[0\].u_bank.received_q\[3\]$_DFF_P_/D does not have access point
+
+That pin's net is the memory's read data (``u_received.u_macro/rd_out[3]``
+to the register), which the patch does not touch, and no new cell stands
+within 2 um of the register.
+``pin_access`` on the released and the patched databases gave the same
+preferred access points on 66,216 of the 66,218 pins that both hold, this
+one included, so neither the new cells nor their padding change the pin.
+The stop comes from the router's incremental start on the released wires,
+in a search window that the new markers open beside them.
+
+With every wire taken up and the guides kept, the router went from 10,795
+violations to 53 in three passes and to 0, and the stage ended.
+Its own timing report then showed the real fault of all the passes so far::
+
+    Endpoint: u_register_fabric.answer_rdata_q[0]$_SDFFE_PN0P_
+         1   28.2  449.4  203.8  919.4 ^ eco__20054_/Y (AO21x1_ASAP7_75t_R)
+         1   60.3  507.7  164.1 1556.3 v eco__20065_/Y (AO21x1_ASAP7_75t_SL)
+                                -911.9   slack (VIOLATED)
+
+The repairs had read the released extraction, which has no wire for a new
+net, and reported ``no estimated parasitics. Using wire load models``, so
+they saw none of the new cones' wire delay and found nothing to do.
+The new cells of the register read multiplexer stood at the mean of their
+released neighbours, several of them far apart.
+
+Sixth pass
+----------
+
+The new cells are now moved in twenty rounds to the mean of every cell they
+connect to, new cells included, and then legalized; the padding is gone.
+The repairs estimate every wire from the placement and hold every released
+cell and every released net that no new cell reaches, so that they change
+the patch alone.
+They found one slew miss, mended by two buffers and a resize, and two setup
+endpoints at -40.8 ps, mended by four threshold voltage swaps (+11.6 ps
+estimated), and no hold miss at the 5 ps margin.
+Every wire is taken up, with the guides kept (``eco_reroute all`` in
+``eco/setup.tcl``).
+
+The detailed router went from 11,400 violations after its first pass to
+1,905, 204 and 0 in nine passes, in 59 minutes, and left 438,624 um of
+wire against the released 415,201 um.
+The routed wires showed that the placement estimates had been optimistic::
+
+    Endpoint: u_register_fabric.answer_rdata_q[0]$_SDFFE_PN0P_
+         2   25.3  209.1  184.7  896.6 ^ eco__17554_/Y (AND2x2_ASAP7_75t_R)
+                                -54.6   slack (VIOLATED)
+    eco__23416_/A1                        320.00  374.40  -54.40 (VIOLATED)
+    u_path_monitor.g_bank[0].u_bank.b3_amount_q[0]$_DFF_P_/QN  320.00  371.51  -51.51 (VIOLATED)
+
+Three setup endpoints of the new cones missed by up to 54.6 ps, and the
+released registers whose outputs the new cones now load (the merged
+``b3_amount_q[0]`` among them) went above the 320 ps slew limit.
+Hold held +8.6 ps at the fast corner.
+A repair step on the routed wires follows the route
+(``flow/eco_repair.tcl``): the same holds on released cells and nets, the
+released ECO stage's margins of 15 ps of setup and 10 ps of hold on the
+extracted parasitics, then an incremental route of the nets that it
+changes, on wires that this route laid.
+
+The repair split the patch's loads off five released drivers with a buffer
+each, added six buffers for slew on the patch's own nets and resized nine
+patch cells (seven threshold voltage swaps), which took the worst setup
+slack to +18.4 ps and left hold at +8.6 ps on the routed wires.
+Its count line (``5038 cells of the patch``) includes the tap cells, which
+are physical-only and so not in the released netlist.
+The incremental route of the 39 changed nets went from 624 violations after
+its first pass to 0 in four passes, in 49 minutes, and did not stop.
+Eight released nets then stood 0.2 to 4.9 ps over the 320 ps slew limit::
+
+    _15981_/A                             320.00  324.88   -4.88 (VIOLATED)
+    _19491_/B                             320.00  320.71   -0.71 (VIOLATED)
+
+The first is a load of ``stage2_operation_q[1]``, whose patch loads were
+split off; the others moved with the whole reroute.
+A last step (``flow/eco_slew.tcl``) swaps each driver of a net at the
+300 ps slew target to the SLVT flavour of its cell in place, which needs no
+new placement or wires: 37 drivers, after which the stage report lists no
+slew violation, with setup +11.7 ps at SS and hold +8.5 ps at FF.
+
 .. list-table::
    :header-rows: 1
 
@@ -125,6 +220,21 @@ routed again, as the closing traps of sign-off describe.
      - 8,923
      - 12,399, then about 870
      - stopped, DRT-1231 on a pin whose net was taken up
+   * - fifth, changed nets
+     - trial
+     - 2,046
+     - 10,103, then 616
+     - stopped, DRT-1231 on an untouched released net
+   * - fifth, every wire
+     - trial
+     - 21,120 wired nets
+     - 10,795, then 53, then 0
+     - routed; setup -911.9 ps on the new cones
+   * - sixth, every wire, then the repair
+     - this record's commit
+     - 21,120 wired nets, then 39
+     - 11,400, then 204, then 0; then 624, then 0
+     - routed; setup +11.7 ps, hold +8.5 ps, no slew violation in the stage report
 
 Not run or not checked
 ----------------------

@@ -18,24 +18,37 @@ else
   tree="dirty, $changes paths modified or untracked"
 fi
 
-# expected views: file, level, kind, generator
+# expected views: file, level, kind, generator. Release 1.1 keeps the partition of release 1.0.1 and has the
+# ECO top
+release=${RELEASE:-1.0.1}
 expected=()
 for level in hpt_lane hpt_top; do
   abstract="make views (flow/abstract.tcl)"
+  layout="make final-$level"
+  extraction="make signoff (signoff run signoff/$level.toml, its extraction)"
+  pins="make views (scripts/pin_table.tcl)"
   [ $level = hpt_lane ] && abstract="make abstract-hpt_lane (flow/abstract.tcl)"
-  expected+=("$level.gds|$level|GDS|make final-$level (flow/gds.sh)")
+  if [ "$release" = 1.1 ]; then
+    pins="make views-eco (scripts/pin_table.tcl)"
+    if [ $level = hpt_top ]; then
+      abstract="make views-eco (flow/abstract.tcl)"
+      layout="make eco-final"
+      extraction="make signoff (signoff run signoff/hpt_top_eco.toml, its extraction)"
+    fi
+  fi
+  expected+=("$level.gds|$level|GDS|$layout (flow/gds.sh)")
   expected+=("$level.lef|$level|LEF|$abstract")
   for corner in slow typical fast; do
     expected+=("${level}_$corner.lib|$level|Liberty $corner|$abstract")
   done
-  expected+=("$level.v|$level|netlist|make final-$level (flow/finish.tcl)")
+  expected+=("$level.v|$level|netlist|$layout (flow/finish.tcl)")
   for corner in slow typical fast; do
-    expected+=("${level}_$corner.spef|$level|SPEF $corner|make signoff (signoff run, its extraction)")
+    expected+=("${level}_$corner.spef|$level|SPEF $corner|$extraction")
   done
   for mode in func shift; do
     expected+=("${level}_$mode.sdc|$level|SDC $mode|constraints/${level}_$mode.sdc (by hand)")
   done
-  expected+=("${level}_pins.csv|$level|pin table|make views (scripts/pin_table.tcl)")
+  expected+=("${level}_pins.csv|$level|pin table|$pins")
 done
 
 # every expected view present and not empty, and nothing else in the folder
@@ -68,7 +81,7 @@ if [ ${#failures[@]} -gt 0 ]; then
 fi
 
 {
-  echo "Hand-off views of hpt_lane and hpt_top, listed by scripts/views_manifest.sh"
+  echo "Hand-off views of release $release, hpt_lane and hpt_top, listed by scripts/views_manifest.sh"
   echo
   echo "commit        $commit"
   echo "working tree  $tree"
