@@ -2,6 +2,45 @@
 Release notes
 =============
 
+Release 1.1 (in progress)
+=========================
+
+Release 1.1 adds block error counting to the path monitor: with
+``BLOCK_COUNT`` (``PM_CONTROL`` bit 0) at 1, the B3 and REI-P counters count
+errored blocks rather than bit errors (interface, section Register map).
+It is an ECO on the routed top of release 1.0.1, and the partition, its views
+and its sign-off are those of release 1.0.1.
+The RTL, model and testbench change is one patch in ``eco/``, and
+``make eco-final`` builds the ECO top from the released top's final database
+(plan, section Block error counting).
+
+The ECO adds 1,540 cells (the cones of 82 registers, two new registers and
+13 repair buffers), removes 1,046 released gates, swaps 36 released cells to
+their SLVT flavour in place, and moves no released cell.
+The detailed router routed the whole top again from the kept guides, since an
+incremental route on the released wires stopped four times on released nets
+that the patch does not touch, and sign-off counts 16,517 nets whose wires
+changed.
+
+The ECO configuration's whole ``signoff run`` of commit 280baa9 passed 29
+checks and failed one, ``mutants``, with 22 of 30 mutants caught in the
+register fabric against 26 required.
+The register access run of commit fc75508 checks the register map and
+catches 27 of 30; the bench, gate-level, coverage and mutants checks pass on
+it.
+Setup is met at +11.7 ps, hold at +8.5 ps, the worst slew is 317.7 ps, and
+DRC, LVS, equivalence and the frozen table pass.
+
+Not yet done: ``signoff run --release`` on the ECO configuration, the
+release run of ``make signoff`` from a clean checkout, which now builds
+release 1.0.1 and then the ECO, and the tag ``v1.1``.
+Five mutants of the register fabric still survive; the patched testbench
+notes list them with the reason for each.
+The interface does not yet state what bits 7:1 of MON_COMMAND and
+PTR_COMMAND read, the width that MON_SELECT keeps, the reset values of the
+monitor access registers, or whether a write to a read-only register has no
+effect, so the bench does not check them.
+
 Release 1.0.1
 =============
 

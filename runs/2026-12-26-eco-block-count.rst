@@ -236,20 +236,80 @@ slew violation, with setup +11.7 ps at SS and hold +8.5 ps at FF.
      - 11,400, then 204, then 0; then 624, then 0
      - routed; setup +11.7 ps, hold +8.5 ps, no slew violation in the stage report
 
+Sign-off
+--------
+
+The ECO configuration's whole ``signoff run`` of commit 280baa9, on the
+database of the sixth pass, with ``--record``::
+
+    PASS  frozen       6 of 6 items passed, 173 s
+            note: placement: frozen.except allows 1046 changes
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  equiv        6 of 6 items passed, 222 s
+    FAIL  mutants      9 of 10 items passed, 2377 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 3228 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF FAIL hpt_top_eco (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, faults, record
+
+With the draw confined to the logic that release 1.1 changes, every mutant
+lands in the register fabric and the monitor banks, and 13 register fabric
+mutants survived, most of them in logic of release 1.0.1 that no run
+checked exactly.
+The register access run now checks the register map as the interface gives
+it (commit fc75508), and the bench, gate-level, coverage and mutants checks
+of that commit pass (``--only bench,gatesim,coverage,mutants``): 27 of 30
+mutants caught in the whole draw and 18 of 20 in control logic, line and
+branch coverage 99.7% and 98.2%, and the twelve runs in 109 s.
+The five survivors left are listed in the patched testbench notes: one is a
+read-back bit that the interface does not specify, and four change only
+copies that no port shows or an answer that no run can make late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1 ECO
+   * - setup, worst (SS)
+     - +15.5 ps
+     - +11.7 ps
+   * - hold, worst (FF)
+     - +8.5 ps
+     - +8.5 ps
+   * - slew, worst
+     - 317.1 ps
+     - 317.7 ps at FF (``_21502_/B``), 312.8 ps at SS
+   * - core_clk latency and skew, the top's own registers (sign-off)
+     - 471.4 ps, 47.2 ps
+     - 472.5 ps, 47.8 ps
+   * - static IR drop
+     - 0.97%
+     - 0.97%
+   * - power, workload at TT (estimate)
+     - 202.2 mW
+     - 202.3 mW
+   * - cells added, removed, resized, moved
+     -
+     - 1,540, 1,046, 36, 0
+   * - nets rerouted
+     -
+     - 16,517
+   * - wire
+     - 415,201 um
+     - 438,636 um
+
 Not run or not checked
 ----------------------
 
-- No ECO database is routed. The ECO's whole ``signoff run`` has not run on
-  one. The trial run on the first pass was stopped after the checks above,
-  once the unrouted nets were found.
-- The scan shift and four-state simulations of the ECO database have not
-  run to the end. The one on the first pass was cut short when another run
-  of the same check emptied its folder.
-- Flat timing, the Gray-bus, clock-tree and latency scripts across the
-  hierarchy (``make eco-own-checks``) need the ECO's sign-off run and have
-  not run.
-- ``make views`` for the ECO top, the release target from a clean checkout,
-  and ``signoff run --release`` on the ECO configuration have not run.
+- ``signoff run --release`` on the ECO configuration has not run, and no
+  single whole run has yet passed with the new register access run; its
+  bench, gate-level, coverage and mutants checks passed in a run of their
+  own.
+- The release run of ``make signoff`` from a clean checkout, which now
+  builds release 1.0.1 and then the ECO, has not run, and ``v1.1`` is not
+  tagged.
+- ``make views-eco`` has not run.
 
 What stands
 -----------

@@ -465,6 +465,39 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - about 870 in the third router pass
      - 1,527 cells added, 1,046 removed
      -
+   * - release 1.1 ECO, fifth pass, changed nets (trial)
+     - 7040359 with the stage split, uncommitted
+     - hpt_top ECO
+     - stopped in detailed route (DRT-1231 on an untouched released net)
+     - not reached
+     - not reached
+     - not reached
+     -
+     - 616 in the second router pass
+     - 1,527 cells added, 1,046 removed
+     -
+   * - release 1.1 ECO, fifth pass, every wire (trial)
+     - 7040359 with the stage split, uncommitted
+     - hpt_top ECO
+     - routed
+     - -911.9 ps / -1,378.9 ps (stage report)
+     - met
+     - +9.2 ps (FF)
+     -
+     - 0
+     - 21,492
+     -
+   * - release 1.1 ECO, sixth pass, then sign-off
+     - 280baa9
+     - hpt_top ECO
+     - sign-off, whole run: 29 passed, mutants failed (22 of 30)
+     - +11.7 ps / 0
+     - met
+     - +8.5 ps (FF)
+     -
+     - 0; DRC pass
+     - 1,540 added, 1,046 removed, 36 resized; 21,484 placed
+     -
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -527,5 +560,7 @@ Records of the runs that decided something:
   beside the checkout.
 - ``2026-12-26-eco-block-count.rst``: release 1.1, the block error counting
   ECO on the released top: the new nets left unrouted, the trace CRC cones
-  copied for equivalence, and the reroutes that stopped on pins without an
-  access point.
+  copied for equivalence, the reroutes that stopped on pins without an
+  access point, the repairs that saw no wire on the new nets, the whole
+  reroute and the repair on the routed wires, and the ECO's first sign-off
+  run.

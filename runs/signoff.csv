@@ -29,3 +29,18 @@ hpt_top,setup_slack_ns,0.015451
 hpt_top,synth_cells,16516
 hpt_top,timed_endpoints,17406
 hpt_top,wire_length_um,415201
+hpt_top_eco,bench_cycles,38789
+hpt_top_eco,bench_line_gbps,39.816
+hpt_top_eco,cell_area_um2,3069.03
+hpt_top_eco,core_area_um2,101411
+hpt_top_eco,die_area_um2,104364
+hpt_top_eco,excepted_endpoints,188
+hpt_top_eco,exceptions,28
+hpt_top_eco,hold_slack_ns,0.008546
+hpt_top_eco,max_delays_ns,0.6
+hpt_top_eco,period_ns,0.941
+hpt_top_eco,power_mw,202.254
+hpt_top_eco,setup_slack_ns,0.011715
+hpt_top_eco,synth_cells,16659
+hpt_top_eco,timed_endpoints,17414
+hpt_top_eco,wire_length_um,438636

@@ -55,20 +55,49 @@ drop is 0.97%, and the clock-tree script reads core_clk at 482.2 to
 Flat timing, the Gray buses, the latency, the scan shift and four-state
 simulations and the floorplan script pass across the hierarchy.
 
-### Release 1.1, in progress
+### Release 1.1, block error counting
 
 Release 1.1 adds block error counting (`PM_CONTROL`, in `doc/interface.rst`)
-as an ECO on the released top; the partition is unchanged. The RTL, model
-and testbench change is one patch, `eco/block_count.patch`, which make
-applies to a copy of the sources, so `make signoff` still builds release
-1.0.1 as before. `make eco-final` synthesizes the patched top and builds the
-ECO top from the released top's final database, and its sign-off
-configuration is `signoff/hpt_top_eco.toml`. The patched bench passes all
-twelve runs in CI, the three new ones included. Release 1.1 is not signed
-off, and no ECO database is routed yet: the detailed router stops on a
-released register's pin that is left without an access point beside the new
-cells (DRT-1231). The passes so far and the next step are in
-`runs/2026-12-26-eco-block-count.rst`.
+as an ECO on the routed top of release 1.0.1; the partition, its views and
+its sign-off are those of release 1.0.1. The RTL, model and testbench change
+is one patch, `eco/block_count.patch`, which make applies to a copy of the
+sources, so the released RTL and flow still build release 1.0.1 with the
+same netlists. `make eco-final` synthesizes the patched top, copies the cones
+of the 82 changed and new registers into the released top's final database,
+places and repairs them with every released cell held, routes the top again
+and repairs on the routed wires (plan, section Block error counting).
+
+**Status: not yet signed off.** The ECO configuration
+`signoff/hpt_top_eco.toml` passed 29 checks in its whole `signoff run` of
+commit 280baa9 (2026-12-27), with the frozen table, equivalence, LVS and DRC
+among them, and failed only `mutants` (22 of 30), whose survivors the
+register access run of commit fc75508 now catches; the bench, gate-level,
+coverage and mutants checks pass on that commit. `signoff run --release` on
+the ECO, the release run from a clean checkout and the tag `v1.1` are still
+to come (`runs/2026-12-26-eco-block-count.rst`).
+
+| figure, hpt_top | limit | release 1.0.1 | release 1.1 (ECO) |
+|---|---|---|---|
+| setup, worst of every mode and corner | 0 ps | +15.5 ps | +11.7 ps |
+| hold, worst (FF) | 0 ps | +8.5 ps | +8.5 ps |
+| slew, worst | 320 ps | 317.1 ps | 317.7 ps (FF), 312.8 ps at SS |
+| core_clk latency (SS) and skew, sign-off, the top's own registers | 595 ps, 100 ps | 471.4 ps, 47.2 ps | 472.5 ps, 47.8 ps |
+| clock slew at TT, port skew | 60 ps; 47.05 ps | 50.2 ps, 23.0 ps | 50.5 ps, 24.1 ps |
+| static IR drop | 1.0% of the 3% | 0.97% | 0.97% |
+| power, workload at TT (estimate) | | 202.2 mW | 202.3 mW |
+| cells synthesized, placed | | 16,516, 20,990 | 16,659, 21,484 |
+| registers | | 3,367 | 3,369 |
+| wire | | 415,201 um | 438,636 um |
+| router violations, DRC, LVS | clean | 0, pass, pass | 0, pass, pass |
+| cells added, removed, resized, moved | 1,600, 1,100, , 0 | | 1,540, 1,046, 36, 0 |
+| nets rerouted | 23,500 | | 16,517 |
+| mutants, all / control | 26 of 30, 14 of 20 | 27, 16 | 27, 18 (commit fc75508) |
+| coverage, lines / branches | 90% | 99.1% / 97.3% | 99.7% / 98.2% (commit fc75508) |
+
+The release 1.1 figures come from the ECO configuration's whole `signoff
+run` of commit 280baa9 on the ECO database that `make eco-final` built from
+the release build, and the mutants figures from the bench run of commit
+fc75508; release 1.0.1's from its own sign-off.
 
 ## Targets and results
 
@@ -123,13 +152,14 @@ contain. The kit is ASAP7 from `$FLOW_HOME/platforms/asap7`.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | sign-off's source, bench and coverage checks on both levels and the mutation check at the top, `hpt_lane` through global placement with the flow's own checks, early sign-off of both levels, the floorplan and scan check, and the failure of each own check on its bad input |
 | `make place`, `make final` | both levels to placement, or through clock tree, global and detailed routing and the ECO stage to GDS |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level (the partition's beside the top's flow) and every own check; the checks that read only the final databases run beside the top's sign-off |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level (the partition's beside the top's flow) and every own check, then release 1.1: the ECO beside the top's sign-off, its own `signoff run` and its own checks |
 | `make own-checks` | flat timing across the hierarchy, the Gray-bus, clock-tree and latency scripts, the layout checks, the scan shift and four-state simulations, and every own check on its bad inputs |
 | `make views RUN=<sign-off run>` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty and SPEF a corner, netlist, SDC of each mode, the pin table and a manifest naming the commit and run |
 | `make pictures` | layout pictures of both levels from their GDS |
 | `make eco-final` | release 1.1: the patched top synthesized in a copy of the sources and the ECO built on the released top's final database, in `build/eco` |
-| `make eco-own-checks` | release 1.1: flat timing, Gray-bus, clock-tree and latency scripts on the ECO's sign-off run, and the scan shift and four-state simulations of the ECO database |
-| `make eco-cases`, `make eco-frozen` | release 1.1: the new run inputs from the patched model, and the frozen table of the ECO's sign-off from its netlist |
+| `make eco-own-checks` | release 1.1: flat timing, Gray-bus, clock-tree and latency scripts on the ECO's sign-off run, the floorplan and scan check, and the scan shift and four-state simulations of the ECO database |
+| `make eco-cases`, `make eco-frozen`, `make eco-frozen-check` | release 1.1: the new run inputs from the patched model, the frozen table of the ECO's sign-off from its netlist, and the committed table checked against the build's |
+| `make views-eco RUN=<sign-off run>` | release 1.1's hand-off views in `build/views_eco`: the partition of release 1.0.1 beside the ECO top |
 | `make unit-cells` | generic gate counts of each unit of the partition, with its hierarchy kept; `DESKEW_DEPTH=16` sizes it at another deskew depth |
 | `make -C model` | regenerates the run inputs in `tests/cases` from the reference model |
 
