@@ -1374,14 +1374,16 @@ The ECO stage starts from the released top's final database:
      - 82
    * - cells added
      - 1,525 cells in those cones in the patched netlist, the two
-       registers, and up to 73 repair buffers
+       registers, and up to 73 repair buffers (13 in the run of commit
+       280baa9, 1,540 in all)
      - 1,600
    * - cells removed
      - 1,046 released gates whose only loads were the old cones
      - 1,100
    * - nets rerouted
      - every signal and clock net of the top (23,436 in the router's count),
-       of which 2,047 have pins that changed or were added
+       of which 2,047 have pins that changed or were added; sign-off counted
+       16,517 whose wires changed in the run of commit 280baa9
      - 23,500
    * - scan chains
      - each new register joins one ``core_clk`` chain of at most 297 flops

@@ -299,9 +299,20 @@ copies that no port shows or an answer that no run can make late.
      - 415,201 um
      - 438,636 um
 
+``make eco-own-checks`` on that sign-off run and the ECO database passed
+flat timing in both modes at SS and FF (setup +11.7 ps, hold +8.5 ps), the
+Gray-bus script (all 16 buses at 80.0 to 115.7 ps), the clock-tree script
+(core_clk at 483.3 to 537.2 ps over every register and memory of both
+levels, 53.9 ps of skew), the latency script (7 cycles in every lane), the
+floorplan and scan check, and the scan shift simulation (204 chains, 56,937
+flops).
+``make views-eco`` wrote the 24 views of release 1.1.
+
 Not run or not checked
 ----------------------
 
+- The four-state simulation of the ECO database (the last of
+  ``make eco-own-checks``) had not finished when this record was written.
 - ``signoff run --release`` on the ECO configuration has not run, and no
   single whole run has yet passed with the new register access run; its
   bench, gate-level, coverage and mutants checks passed in a run of their
@@ -309,7 +320,6 @@ Not run or not checked
 - The release run of ``make signoff`` from a clean checkout, which now
   builds release 1.0.1 and then the ECO, has not run, and ``v1.1`` is not
   tagged.
-- ``make views-eco`` has not run.
 
 What stands
 -----------

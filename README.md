@@ -93,11 +93,18 @@ to come (`runs/2026-12-26-eco-block-count.rst`).
 | nets rerouted | 23,500 | | 16,517 |
 | mutants, all / control | 26 of 30, 14 of 20 | 27, 16 | 27, 18 (commit fc75508) |
 | coverage, lines / branches | 90% | 99.1% / 97.3% | 99.7% / 98.2% (commit fc75508) |
+| core_clk across both levels (`scripts/clock_tree.tcl`) | 595 ps, 100 ps | 482.2 to 537.9 ps, 55.7 ps | 483.3 to 537.2 ps, 53.9 ps |
+| flat timing, func (SS setup, FF hold) | 0 ps | +18.5 ps, +6.9 ps | +11.7 ps, +8.5 ps |
+| Gray pointer buses | 600 ps, 150 ps | 80.0 to 115.7 ps, 35.7 ps | 80.0 to 115.7 ps, 35.7 ps |
+| latency, deskew to mapper pin | 10 cycles | 7 in every lane | 7 in every lane |
+| scan chains, shift simulation | 400 flops a chain | 204 chains, 56,935 flops, pass | 204 chains, 56,937 flops, pass |
 
 The release 1.1 figures come from the ECO configuration's whole `signoff
 run` of commit 280baa9 on the ECO database that `make eco-final` built from
-the release build, and the mutants figures from the bench run of commit
-fc75508; release 1.0.1's from its own sign-off.
+the release build, the mutants and coverage figures from the bench run of
+commit fc75508, and the rest from `make eco-own-checks` on that sign-off run
+and database; release 1.0.1's from its own sign-off and release run.
+`make views-eco` wrote the 24 views of release 1.1 from that run.
 
 ## Targets and results
 
