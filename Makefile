@@ -20,7 +20,7 @@ include flow/checks.mk
 	synth-hpt_lane floorplan-hpt_lane place-hpt_lane cts-hpt_lane abstract-hpt_lane \
 	synth-hpt_top floorplan-hpt_top place-hpt_top power-sources \
 	cts-hpt_lane route-hpt_lane eco-hpt_lane final-hpt_lane cts-hpt_top route-hpt_top eco-hpt_top final-hpt_top final \
-	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells eco-tree eco-cases eco-synth eco-patch eco-final eco-frozen eco-own-checks eco-frozen-check views-eco clean-flow FORCE
+	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells eco-tree eco-cases eco-synth eco-patch eco-final eco-frozen eco-own-checks eco-hierarchy-checks eco-database-checks eco-frozen-check views-eco clean-flow FORCE
 
 all: place
 
@@ -283,6 +283,7 @@ views-eco: $(LANE)/hpt_lane.lef $(ECO)/hpt_top.lef
 # then release 1.1, the ECO on the released top, with its own sign-off and checks. The partition's sign-off runs
 # beside the top's flow (5 and 8 threads, each pinned), and the ECO stage and the own checks that read only the final
 # databases beside the top's sign-off; the checks across the hierarchy read the sign-off runs, so they follow them.
+# This is the release target, so each sign-off run applies the release bars (--release: an open item fails).
 # Every step runs even when one before it fails, and the target fails if any did
 OWN_DATABASE_CHECKS := check-layout test-checks-all
 OWN_SIMULATION_CHECKS := scan-shift four-state
@@ -292,11 +293,11 @@ signoff:
 	mkdir -p build/checks
 	status=0; \
 	$(MAKE) final-hpt_lane || status=1; \
-	signoff run signoff/hpt_lane.toml -j 6 > build/checks/signoff_hpt_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/hpt_lane.toml --release -j 6 > build/checks/signoff_hpt_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) final-hpt_top || status=1; \
 	wait $$lane || status=1; \
 	echo "== signoff run signoff/hpt_lane.toml (build/checks/signoff_hpt_lane.log)"; tail -45 build/checks/signoff_hpt_lane.log; \
-	signoff run signoff/hpt_top.toml -j 8 > build/checks/signoff_hpt_top.log 2>&1 & top=$$!; \
+	signoff run signoff/hpt_top.toml --release -j 8 > build/checks/signoff_hpt_top.log 2>&1 & top=$$!; \
 	$(MAKE) eco-final > build/checks/eco_final.log 2>&1 & eco=$$!; \
 	for target in $(OWN_DATABASE_CHECKS); do $(MAKE) $$target || status=1; done; \
 	for target in $(OWN_SIMULATION_CHECKS); do \
@@ -306,11 +307,11 @@ signoff:
 	echo "== signoff run signoff/hpt_top.toml (build/checks/signoff_hpt_top.log)"; tail -45 build/checks/signoff_hpt_top.log; \
 	wait $$eco || status=1; \
 	echo "== make eco-final (build/checks/eco_final.log)"; tail -20 build/checks/eco_final.log; \
-	signoff run signoff/hpt_top_eco.toml -j 8 > build/checks/signoff_hpt_top_eco.log 2>&1 & eco_signoff=$$!; \
-	for target in $(OWN_HIERARCHY_CHECKS) eco-frozen-check; do $(MAKE) $$target || status=1; done; \
+	signoff run signoff/hpt_top_eco.toml --release -j 8 > build/checks/signoff_hpt_top_eco.log 2>&1 & eco_signoff=$$!; \
+	for target in $(OWN_HIERARCHY_CHECKS) eco-frozen-check eco-database-checks; do $(MAKE) $$target || status=1; done; \
 	wait $$eco_signoff || status=1; \
 	echo "== signoff run signoff/hpt_top_eco.toml (build/checks/signoff_hpt_top_eco.log)"; tail -45 build/checks/signoff_hpt_top_eco.log; \
-	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-hierarchy-checks || status=1; \
 	exit $$status
 
 # release 1.1: block error counting, an ECO on the released top. The patch is applied to a copy of the sources,
@@ -386,12 +387,23 @@ eco-frozen-check: $(ECO)/final.odb
 	python3 scripts/eco_frozen.py $(TOP)/final.v $(ECO)/final.v $(ECO)/frozen.toml
 	cmp signoff/hpt_top_eco_frozen.toml $(ECO)/frozen.toml || (echo "eco-frozen-check: signoff/hpt_top_eco_frozen.toml is not this build's; run make eco-frozen"; false)
 
-# the own checks on the ECO top and its sign-off run, across the hierarchy with the released partition
+# the own checks on the ECO top and its sign-off run, across the hierarchy with the released partition: those
+# that read the sign-off runs, and those that read only the databases (run beside the ECO's sign-off)
 eco-own-checks:
+	status=0; \
+	$(MAKE) eco-hierarchy-checks || status=1; \
+	$(MAKE) eco-database-checks || status=1; \
+	exit $$status
+
+eco-hierarchy-checks:
 	status=0; \
 	for target in $(OWN_HIERARCHY_CHECKS); do \
 	  $(MAKE) $$target CHECKS=build/checks/eco SIGNOFF_RUNS="LANE=build/signoff/hpt_lane TOP=build/signoff/hpt_top_eco" || status=1; \
 	done; \
+	exit $$status
+
+eco-database-checks: $(ECO)/final.odb
+	status=0; \
 	BLOCK=hpt_top OUT=$(ECO) CORNER=slow STAGE=route DATABASE=$(ECO)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	for target in scan-shift-hpt_top four-state-hpt_top; do \
 	  $(MAKE) $$target CHECK_LANE_DATABASE=$(LANE)/final.odb CHECK_TOP_DATABASE=$(ECO)/final.odb || status=1; \
