@@ -368,11 +368,15 @@ Register map
 Addresses are 16 bits and registers 8 bits.
 Reading an address that is not listed returns 0x00, and writing it has no
 effect.
+A write to a read-only register (R), or to a bit of a STATUS register that
+is not W1C, has no effect.
 A register narrower than 8 bits keeps the low bits of a write and reads 0 in
 the others.
 A sticky bit marked W1C is cleared by writing 1 to it.
 When its event comes in the same cycle as the clearing write, the bit stays
 set.
+Registers take their reset values on a core reset, and a ring or lane reset
+resets none of them.
 
 Top registers
 -------------
@@ -431,6 +435,21 @@ STATUS bit 2 as 0.
 LANE_HELD shows the held bits as the alignment control's input register sees
 them.
 
+The alignment control ignores faults for 5 ``core_clk`` cycles after a
+restart, so a fault that a partition reports on ``align_fault`` in the 5
+cycles after the one that restarted alignment gives no restart of its own.
+A core reset clears RESTART_COUNT and is not counted itself.
+A lane reset is a fault of its partition and restarts alignment once when
+the core side sees it.
+The lane is in frame again at the second framing pattern after its reset
+ends, and until then every frame reference that the other lanes hold
+restarts alignment again with the skew alarm.
+With no frames on any lane a lane reset therefore adds 1 to the count.
+In traffic it adds 1 more for each of those skew-alarm restarts, so the
+number depends on the phase of the other lanes' frames.
+A lane reset that is still asserted when a core reset ends is counted once
+after it.
+
 Monitor access
 --------------
 
@@ -438,32 +457,40 @@ The monitor SRAMs are reached indirectly through a 16-byte buffer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 10 56
+   :widths: 16 18 10 10 46
 
    * - address
      - name
      - access
+     - reset
      - meaning
    * - 0x0010
      - MON_CHANNEL_LO
      - RW
+     - 0x00
      - channel bits 7:0
    * - 0x0011
      - MON_CHANNEL_HI
      - RW
+     - 0x00
      - channel bits 9:8 in bits 1:0
    * - 0x0012
      - MON_SELECT
      - RW
-     - 0 expected trace, 1 received trace, 2 path state, 3 counters
+     - 0x00
+     - bits 1:0 select the entry: 0 expected trace, 1 received trace,
+       2 path state, 3 counters
    * - 0x0013
      - MON_COMMAND
      - W, R
+     - 0x00
      - write 1 to read the entry into the buffer, 2 to write the buffer into
-       the entry. Bit 0 reads 1 while a command is busy.
+       the entry. Bit 0 reads 1 while a command is busy, and bits 7:1
+       read 0.
    * - 0x0020 to 0x002F
      - MON_DATA
      - RW
+     - 0x00
      - byte *i* of the buffer is entry bits 8\ *i* + 7 to 8\ *i*
 
 The channel is 0 to 767 and selects bank (channel mod 3) and entry
@@ -472,9 +499,11 @@ A read command fills the whole buffer, with zeros above the entry's width.
 A write command writes the entry's width from the low end of the buffer.
 Writing any other value to MON_COMMAND has no effect.
 A command write is answered only when the memory access has completed, so a
-later read of MON_COMMAND returns bit 0 as 0.
-A command on a channel above 767 accesses nothing and is answered after
-about 10 cycles.
+later read of MON_COMMAND returns 0x00.
+A command on a channel above 767 reads or writes no entry and leaves the
+buffer as it is.
+Its channel check takes about 10 ``core_clk`` cycles and ends within the
+ring handshake, so it is answered as fast as a read of a top register.
 
 Partition registers
 -------------------
@@ -515,7 +544,7 @@ eight have acknowledged it, and a read there returns partition 0's register.
      - write 1 to read the entry into the buffer, 2 to write the buffer into
        the entry, 3 to write the buffer into channels PTR_CHANNEL to
        PTR_FILL_END. Other values have no effect. Bit 0 reads 1 while a
-       command is busy.
+       command is busy, and bits 7:1 read 0.
    * - 0x12
      - PTR_FILL_END
      - RW

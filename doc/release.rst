@@ -36,10 +36,14 @@ release run of ``make signoff`` from a clean checkout, which now builds
 release 1.0.1 and then the ECO, and the tag ``v1.1``.
 Five mutants of the register fabric still survive; the patched testbench
 notes list them with the reason for each.
-The interface does not yet state what bits 7:1 of MON_COMMAND and
-PTR_COMMAND read, the width that MON_SELECT keeps, the reset values of the
-monitor access registers, or whether a write to a read-only register has no
-effect, so the bench does not check them.
+The interface now states what bits 7:1 of MON_COMMAND and PTR_COMMAND
+read, the width that MON_SELECT keeps, the reset values of the monitor
+access registers, that a write to a read-only register has no effect, what
+a command on a channel above 767 does, and how a lane or core reset moves
+RESTART_COUNT (interface, section Register map).
+The testbench does not check them yet, except that the register access run
+writes ID, reads RESTART_COUNT after the core reset, and counts one restart
+for each lane reset while no lane receives frames.
 
 Release 1.0.1
 =============
