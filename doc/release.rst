@@ -25,15 +25,18 @@ changed.
 The ECO configuration's whole ``signoff run`` of commit 280baa9 passed 29
 checks and failed one, ``mutants``, with 22 of 30 mutants caught in the
 register fabric against 26 required.
-The register access run of commit fc75508 checks the register map and
-catches 27 of 30; the bench, gate-level, coverage and mutants checks pass on
-it.
+The register access run of commit fc75508 checks the register map, and the
+ECO configuration's ``signoff run --release`` of commit 11574ef then gave
+SIGNOFF PASS with 31 checks passed, the lock judged, 27 of 30 mutants caught
+(18 of 20 in control logic) and coverage at 99.7% of lines and 98.2% of
+branches.
 Setup is met at +11.7 ps, hold at +8.5 ps, the worst slew is 317.7 ps, and
 DRC, LVS, equivalence and the frozen table pass.
+The ECO's own checks pass on its database and sign-off run, the four-state
+simulation among them.
 
-Not yet done: ``signoff run --release`` on the ECO configuration, the
-release run of ``make signoff`` from a clean checkout, which now builds
-release 1.0.1 and then the ECO, and the tag ``v1.1``.
+Not yet done: the release run of ``make signoff`` from a clean checkout,
+which now builds release 1.0.1 and then the ECO, and the tag ``v1.1``.
 Five mutants of the register fabric still survive; the patched testbench
 notes list them with the reason for each.
 The interface now states what bits 7:1 of MON_COMMAND and PTR_COMMAND
@@ -44,6 +47,10 @@ RESTART_COUNT (interface, section Register map).
 The testbench does not check them yet, except that the register access run
 writes ID, reads RESTART_COUNT after the core reset, and counts one restart
 for each lane reset while no lane receives frames.
+One of the five surviving mutants sets bit 5 of a MON_COMMAND read, which
+the interface now gives as 0, so a read-back check of MON_COMMAND would catch
+it; the patched testbench has no such check yet, and its notes still call
+that bit unspecified.
 
 Release 1.0.1
 =============

@@ -307,16 +307,37 @@ levels, 53.9 ps of skew), the latency script (7 cycles in every lane), the
 floorplan and scan check, and the scan shift simulation (204 chains, 56,937
 flops).
 ``make views-eco`` wrote the 24 views of release 1.1.
+The four-state simulation of the ECO database passed on 2026-12-27 (1,058 s)::
+
+    FOUR STATE PASS: 77 control outputs known in 3999 core cycles after reset
+
+Release bars
+------------
+
+``signoff run signoff/hpt_top_eco.toml --release`` of commit 11574ef, on the
+same ECO database, judged every check with the release bars and the locked
+limits (2026-12-27, 03:18 to 04:46)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 168 s
+    PASS  bench        24 of 24 items passed, 1215 s
+    PASS  gatesim      24 of 24 items passed, 1889 s
+    PASS  coverage     3 of 3 items passed, 1968 s
+    PASS  mutants      10 of 10 items passed, 3361 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hpt_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+This is the first whole run with the new register access run.
+Its mutants figures are 27 of 30 (90%) and 18 of 20 in control logic (90%),
+and line and branch coverage are 99.7% and 98.2%.
+Every layout and timing figure equals that of the run of commit 280baa9
+above, and ``record`` found the main figures within 2% of the recorded ones.
 
 Not run or not checked
 ----------------------
 
-- The four-state simulation of the ECO database (the last of
-  ``make eco-own-checks``) had not finished when this record was written.
-- ``signoff run --release`` on the ECO configuration has not run, and no
-  single whole run has yet passed with the new register access run; its
-  bench, gate-level, coverage and mutants checks passed in a run of their
-  own.
 - The release run of ``make signoff`` from a clean checkout, which now
   builds release 1.0.1 and then the ECO, has not run, and ``v1.1`` is not
   tagged.

@@ -498,6 +498,17 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 0; DRC pass
      - 1,540 added, 1,046 removed, 36 resized; 21,484 placed
      -
+   * - release 1.1 ECO, release bars, ``signoff run --release``
+     - 11574ef
+     - hpt_top ECO
+     - whole sign-off on the sixth pass's database, SIGNOFF PASS (31 passed)
+     - +11.7 ps in sign-off
+     - met
+     - +8.5 ps (FF)
+     -
+     - 0; DRC pass
+     - 16,659 synthesized, 21,484 placed
+     -
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan

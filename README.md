@@ -67,14 +67,14 @@ of the 82 changed and new registers into the released top's final database,
 places and repairs them with every released cell held, routes the top again
 and repairs on the routed wires (plan, section Block error counting).
 
-**Status: not yet signed off.** The ECO configuration
-`signoff/hpt_top_eco.toml` passed 29 checks in its whole `signoff run` of
-commit 280baa9 (2026-12-27), with the frozen table, equivalence, LVS and DRC
-among them, and failed only `mutants` (22 of 30), whose survivors the
-register access run of commit fc75508 now catches; the bench, gate-level,
-coverage and mutants checks pass on that commit. `signoff run --release` on
-the ECO, the release run from a clean checkout and the tag `v1.1` are still
-to come (`runs/2026-12-26-eco-block-count.rst`).
+**Status: release bars passed, release run to come.** `signoff run
+signoff/hpt_top_eco.toml --release` of commit 11574ef gave SIGNOFF PASS (31
+checks passed, `lock`, `frozen`, `equiv`, `mutants`, `drc` and `lvs` among
+them) on the ECO database that `make eco-final` built from the release
+build, and the ECO's own checks pass on that run and database
+(`runs/2026-12-26-eco-block-count.rst`). Release 1.1 is signed off once the
+release run, `make signoff` from a clean checkout, which rebuilds release
+1.0.1 and then the ECO, has passed; the tag `v1.1` follows it.
 
 | figure, hpt_top | limit | release 1.0.1 | release 1.1 (ECO) |
 |---|---|---|---|
@@ -91,20 +91,21 @@ to come (`runs/2026-12-26-eco-block-count.rst`).
 | router violations, DRC, LVS | clean | 0, pass, pass | 0, pass, pass |
 | cells added, removed, resized, moved | 1,600, 1,100, , 0 | | 1,540, 1,046, 36, 0 |
 | nets rerouted | 23,500 | | 16,517 |
-| mutants, all / control | 26 of 30, 14 of 20 | 27, 16 | 27, 18 (commit fc75508) |
-| coverage, lines / branches | 90% | 99.1% / 97.3% | 99.7% / 98.2% (commit fc75508) |
+| mutants, all / control | 26 of 30, 14 of 20 | 27, 16 | 27, 18 |
+| coverage, lines / branches | 90% | 99.1% / 97.3% | 99.7% / 98.2% |
 | core_clk across both levels (`scripts/clock_tree.tcl`) | 595 ps, 100 ps | 482.2 to 537.9 ps, 55.7 ps | 483.3 to 537.2 ps, 53.9 ps |
 | flat timing, func (SS setup, FF hold) | 0 ps | +18.5 ps, +6.9 ps | +11.7 ps, +8.5 ps |
 | Gray pointer buses | 600 ps, 150 ps | 80.0 to 115.7 ps, 35.7 ps | 80.0 to 115.7 ps, 35.7 ps |
 | latency, deskew to mapper pin | 10 cycles | 7 in every lane | 7 in every lane |
 | scan chains, shift simulation | 400 flops a chain | 204 chains, 56,935 flops, pass | 204 chains, 56,937 flops, pass |
+| four-state simulation after reset | no unknown control output | 77 known in 3,999 cycles | 77 known in 3,999 cycles |
 
-The release 1.1 figures come from the ECO configuration's whole `signoff
-run` of commit 280baa9 on the ECO database that `make eco-final` built from
-the release build, the mutants and coverage figures from the bench run of
-commit fc75508, and the rest from `make eco-own-checks` on that sign-off run
-and database; release 1.0.1's from its own sign-off and release run.
-`make views-eco` wrote the 24 views of release 1.1 from that run.
+The release 1.1 figures come from the ECO configuration's `signoff run
+--release` of commit 11574ef on the ECO database that `make eco-final` built
+from the release build, and the rest from `make eco-own-checks` on that
+database and the sign-off run of commit 280baa9, whose figures are the same;
+release 1.0.1's from its own sign-off and release run. `make views-eco` wrote
+the 24 views of release 1.1 from the run of commit 280baa9.
 
 ## Targets and results
 
