@@ -207,11 +207,15 @@ STA := sta -no_init -no_splash -exit
 
 CHECKS := build/checks
 
+# the four mode and corner sessions run side by side, each on one thread
 flat-timing:
 	mkdir -p $(CHECKS)
-	status=0; for mode in func shift; do for corner in slow fast; do \
+	status=0; sessions=; for mode in func shift; do for corner in slow fast; do \
 	  $(SIGNOFF_RUNS) MODE=$$mode CORNER=$$corner $(STA) scripts/flat_timing.tcl \
-	    > $(CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    > $(CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1 & sessions="$$sessions $$!"; \
+	done; done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	for mode in func shift; do for corner in slow fast; do \
 	  grep -E '^(FAIL|flat timing|clock |core_clk|lane_clk|ring_clk|all )' $(CHECKS)/flat_timing_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
@@ -395,12 +399,10 @@ eco-own-checks:
 	$(MAKE) eco-database-checks || status=1; \
 	exit $$status
 
+# side by side, since they follow the ECO's sign-off at the end of the release run
 eco-hierarchy-checks:
-	status=0; \
-	for target in $(OWN_HIERARCHY_CHECKS); do \
-	  $(MAKE) $$target CHECKS=build/checks/eco SIGNOFF_RUNS="LANE=build/signoff/hpt_lane TOP=build/signoff/hpt_top_eco" || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) -j 4 --output-sync=target --keep-going $(OWN_HIERARCHY_CHECKS) CHECKS=build/checks/eco \
+	  SIGNOFF_RUNS="LANE=build/signoff/hpt_lane TOP=build/signoff/hpt_top_eco"
 
 eco-database-checks: $(ECO)/final.odb
 	status=0; \
