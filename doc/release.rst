@@ -37,20 +37,22 @@ simulation among them.
 
 Not yet done: the release run of ``make signoff`` from a clean checkout,
 which now builds release 1.0.1 and then the ECO, and the tag ``v1.1``.
-Five mutants of the register fabric still survive; the patched testbench
-notes list them with the reason for each.
+Five mutants of the register fabric survived the draw of that run, and the
+patched testbench notes list the reason for each.
 The interface now states what bits 7:1 of MON_COMMAND and PTR_COMMAND
 read, the width that MON_SELECT keeps, the reset values of the monitor
 access registers, that a write to a read-only register has no effect, what
 a command on a channel above 767 does, and how a lane or core reset moves
 RESTART_COUNT (interface, section Register map).
-The testbench does not check them yet, except that the register access run
-writes ID, reads RESTART_COUNT after the core reset, and counts one restart
-for each lane reset while no lane receives frames.
-One of the five surviving mutants sets bit 5 of a MON_COMMAND read, which
-the interface now gives as 0, so a read-back check of MON_COMMAND would catch
-it; the patched testbench has no such check yet, and its notes still call
-that bit unspecified.
+The register access run now checks them once, outside traffic, apart from
+how a lane reset moves RESTART_COUNT in traffic; it writes no STATUS register
+while aligned and sends no command to channel 1023.
+It fails on a copy of the patched RTL with bit 5 of the MON_COMMAND read
+set, which is one of the five survivors, and passes on the patched RTL
+(``signoff run --only bench``, all twelve runs, the register access run in
+98,266 cycles).
+The mutants check has not been run again on that testbench, so the
+figure of 27 of 30 stands until the release run.
 
 Release 1.0.1
 =============
