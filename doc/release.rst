@@ -51,8 +51,9 @@ It fails on a copy of the patched RTL with bit 5 of the MON_COMMAND read
 set, which is one of the five survivors, and passes on the patched RTL
 (``signoff run --only bench``, all twelve runs, the register access run in
 98,266 cycles).
-The mutants check has not been run again on that testbench, so the
-figure of 27 of 30 stands until the release run.
+With it the mutants check catches 28 of 30 (18 of 20 in control logic) in
+the same draw (``signoff run --only bench,gatesim,coverage,mutants`` of
+commit 3c45b20), and four survivors remain.
 
 Release 1.0.1
 =============

@@ -512,9 +512,9 @@ Rows from commit 559074f on have propagated clocks after the tree.
    * - release run of release 1.1, ``make signoff`` from a clean checkout
      - 11574ef
      - hpt_lane, hpt_top, hpt_top ECO
-     - both levels of release 1.0.1 rebuilt identical, the partition signed
-       off with the release bars; stopped in the ECO's route at the end of
-       the session
+     - both levels of release 1.0.1 rebuilt identical and signed off with
+       the release bars; stopped in the ECO's route at the end of the
+       session
      - +1.3 ps, +15.5 ps in sign-off
      - met
      - +10.0 ps, +8.5 ps at FF
@@ -589,6 +589,6 @@ Records of the runs that decided something:
   reroute and the repair on the routed wires, and the ECO's first sign-off
   run.
 - ``2026-12-27-release-run-1.1.rst``: the first release run of release 1.1,
-  which reproduced release 1.0.1, and was stopped
+  which reproduced release 1.0.1 and passed its release bars, and was stopped
   in the ECO stage because the whole target outlasts a working session on a
   slower machine.

@@ -76,10 +76,11 @@ build, and the ECO's own checks pass on that run and database
 release run, `make signoff` from a clean checkout, which rebuilds release
 1.0.1 and then the ECO, has passed; the tag `v1.1` follows it. The first
 such run, of commit 11574ef, rebuilt release 1.0.1 byte for byte, passed the
-release bars at the partition, and was stopped in the ECO stage when the
+release bars at both levels, and was stopped in the ECO stage when the
 working session ended (`runs/2026-12-27-release-run-1.1.rst`). The register
 access run of the patched bench has since gained the read-back checks that
-the interface now states; the mutants figures below are from before them.
+the interface now states, and catches 28 of 30 mutants with them (commit
+3c45b20); the figures below are from before them.
 
 | figure, hpt_top | limit | release 1.0.1 | release 1.1 (ECO) |
 |---|---|---|---|
