@@ -64,8 +64,8 @@ Stage times
      - 07:38 to 07:43
      -
    * - ECO route, every wire
-     - from 07:43
-     -
+     - from 07:43; still routing at 09:10, in its fourth iteration
+     - 59 minutes
 
 The router's own times were about 1.5 times those of the earlier release
 run on the same inputs, for the same result, so this machine ran the flow

@@ -513,7 +513,7 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 11574ef
      - hpt_lane, hpt_top, hpt_top ECO
      - both levels of release 1.0.1 rebuilt identical and signed off with
-       the release bars; stopped in the ECO's route at the end of the
+       the release bars; stopped in the ECO stage at the end of the
        session
      - +1.3 ps, +15.5 ps in sign-off
      - met
