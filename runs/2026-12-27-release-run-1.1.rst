@@ -65,7 +65,7 @@ Stage times
      -
    * - ECO route, every wire
      - from 07:43; still routing at 09:10, in its fourth iteration
-     - 59 minutes
+     - 59 minutes in the ECO build that passed the release bars
 
 The router's own times were about 1.5 times those of the earlier release
 run on the same inputs, for the same result, so this machine ran the flow
