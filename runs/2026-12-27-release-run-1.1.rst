@@ -38,9 +38,12 @@ builds, and both levels passed the release bars::
      - release run of commit c085eb6
      - identical apart from the date line
    * - ECO: patched top's netlist, cones, placed and repaired database
-       before the route
+       before the route, routed database
      - ECO build that passed ``signoff run --release`` (commit 11574ef)
      - identical bytes
+   * - ECO: extracted parasitics after the route
+     - the same build
+     - identical apart from the date line
 
 The project's failure tests (``make test-checks-all``) each failed as they
 should on their damaged inputs.
@@ -64,8 +67,11 @@ Stage times
      - 07:38 to 07:43
      -
    * - ECO route, every wire
-     - from 07:43; still routing at 09:10, in its fourth iteration
+     - 07:43 to 09:19 (1 h 36), no violation
      - 59 minutes in the ECO build that passed the release bars
+   * - ECO repair on the routed wires, and its reroute
+     - from 09:20
+     - 49 minutes of reroute in that build
 
 The router's own times were about 1.5 times those of the earlier release
 run on the same inputs, for the same result, so this machine ran the flow
