@@ -7,7 +7,7 @@ From that commit on the target applies the release bars (``--release``) to
 each sign-off run, and after building release 1.0.1 it builds the ECO of
 release 1.1 and signs it off.
 The run had not finished when the working session ended, and it was stopped
-in the ECO stage.
+at 10:30, as the ECO's sign-off run began.
 Nothing of release 1.1 is taken from it yet.
 
 What it showed
@@ -44,6 +44,9 @@ builds, and both levels passed the release bars::
    * - ECO: extracted parasitics after the route
      - the same build
      - identical apart from the date line
+   * - ECO: repaired and final databases, final netlist
+     - the same build
+     - identical bytes
 
 The project's failure tests (``make test-checks-all``) each failed as they
 should on their damaged inputs.
@@ -69,8 +72,9 @@ Stage times
    * - ECO route, every wire
      - 07:43 to 09:19 (1 h 36), no violation
      - 59 minutes in the ECO build that passed the release bars
-   * - ECO repair on the routed wires, and its reroute
-     - from 09:20
+   * - ECO repair on the routed wires and its reroute, SLVT swaps, fill and
+       GDS
+     - 09:20 to 10:29
      - 49 minutes of reroute in that build
 
 The router's own times were about 1.5 times those of the earlier release
@@ -113,6 +117,6 @@ coverage 99.7% of lines and 98.2% of branches.
 Not run
 -------
 
-- The ECO stage past its route, the ECO's sign-off run with the release
-  bars and the ECO's own checks in this run.
+- The ECO's sign-off run with the release bars and the ECO's own checks in
+  this run.
 - The checks across the hierarchy of release 1.0.1 in this run.
