@@ -10,9 +10,6 @@ files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.
 FLOW_LIB := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/pins.tcl flow/lib/reports.tcl flow/lib/scan.tcl
 LANE := build/hpt_lane
 TOP := build/hpt_top
-ECO := build/eco
-ECO_TREE := $(ECO)/tree
-ECO_PATCH := eco/block_count.patch
 
 include flow/checks.mk
 
@@ -20,7 +17,7 @@ include flow/checks.mk
 	synth-hpt_lane floorplan-hpt_lane place-hpt_lane cts-hpt_lane abstract-hpt_lane \
 	synth-hpt_top floorplan-hpt_top place-hpt_top power-sources \
 	cts-hpt_lane route-hpt_lane eco-hpt_lane final-hpt_lane cts-hpt_top route-hpt_top eco-hpt_top final-hpt_top final \
-	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells eco-tree eco-cases eco-synth eco-patch eco-final eco-frozen eco-own-checks eco-hierarchy-checks eco-database-checks eco-frozen-check views-eco clean-flow FORCE
+	signoff own-checks ci ci-signoff ci-flow ci-early check-floorplan check-floorplan-hpt_top test-checks test-checks-all flat-timing gray-bus clock-tree latency check-layout pictures views unit-cells clean-flow FORCE
 
 all: place
 
@@ -166,7 +163,7 @@ pictures: build/flow/hpt_lane.png build/flow/hpt_top.png
 # .ci/run gives make three jobs, so that the benches of both levels run beside the flow
 ci: ci-signoff ci-flow ci-early check-floorplan test-checks
 
-ci-signoff: ci-signoff-hpt_lane ci-signoff-hpt_top ci-signoff-hpt_top_eco
+ci-signoff: ci-signoff-hpt_lane ci-signoff-hpt_top
 
 ci-signoff-hpt_lane:
 	signoff run signoff/hpt_lane.toml --only lock,design,bench,coverage --out build/flow/ci/hpt_lane -j 3
@@ -174,10 +171,6 @@ ci-signoff-hpt_lane:
 # the top's mutants are drawn over every module of both levels
 ci-signoff-hpt_top:
 	signoff run signoff/hpt_top.toml --only lock,design,bench,coverage,mutants --out build/flow/ci/hpt_top -j 6
-
-# release 1.1: the patched design's sources and bench
-ci-signoff-hpt_top_eco: $(ECO)/hpt_top.json
-	signoff run signoff/hpt_top_eco.toml --only lock,design,bench --out build/flow/ci/hpt_top_eco -j 3
 
 ci-flow: $(LANE)/placed.odb
 	flow/check_flow.sh hpt_lane $(LANE)/placed.odb func
@@ -250,8 +243,7 @@ $(TOP)/hpt_top.lef: $(TOP)/abstract.hash
 	done
 
 # hand-off views of both levels: GDS, LEF, Liberty and SPEF at each corner, netlist, the SDC of each mode, the pin
-# table and the manifest; the SPEF is the sign-off run's extraction, so RUN names that run. Release 1.1 has the
-# partition of release 1.0.1 and the ECO top
+# table and the manifest; the SPEF is the sign-off run's extraction, so RUN names that run
 define write_views
 	rm -rf $(1)
 	mkdir -p $(1)
@@ -270,25 +262,13 @@ define write_views
 endef
 
 views: $(LANE)/hpt_lane.lef $(TOP)/hpt_top.lef
-	$(call write_views,build/views,$(TOP),build/signoff/hpt_top,1.0.1)
+	$(call write_views,build/views,$(TOP),build/signoff/hpt_top,1.2)
 
-$(ECO)/abstract.hash: $(ECO)/final.odb FORCE
-	@flow/stamp.sh $@ $< flow/abstract.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
-
-$(ECO)/hpt_top.lef: $(ECO)/abstract.hash
-	for corner in slow typical fast; do \
-	  BLOCK=hpt_top OUT=$(ECO) CORNER=$$corner SOURCE=final $(OPENROAD) flow/abstract.tcl > $(ECO)/abstract_$$corner.log 2>&1 || exit 1; \
-	done
-
-views-eco: $(LANE)/hpt_lane.lef $(ECO)/hpt_top.lef
-	$(call write_views,build/views_eco,$(ECO),build/signoff/hpt_top_eco,1.1)
-
-# the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own checks, and
-# then release 1.1, the ECO on the released top, with its own sign-off and checks. The partition's sign-off runs
-# beside the top's flow (5 and 8 threads, each pinned), and the ECO stage and the own checks that read only the final
-# databases beside the top's sign-off; the checks across the hierarchy read the sign-off runs, so they follow them.
-# This is the release target, so each sign-off run applies the release bars (--release: an open item fails).
-# Every step runs even when one before it fails, and the target fails if any did
+# the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own checks. The
+# partition's sign-off runs beside the top's flow (5 and 8 threads, each pinned), and the own checks that read only
+# the final databases beside the top's sign-off; the checks across the hierarchy read the sign-off runs, so they
+# follow them. This is the release target, so each sign-off run applies the release bars (--release: an open item
+# fails). Every step runs even when one before it fails, and the target fails if any did
 OWN_DATABASE_CHECKS := check-layout test-checks-all
 OWN_SIMULATION_CHECKS := scan-shift four-state
 OWN_HIERARCHY_CHECKS := flat-timing gray-bus clock-tree latency
@@ -302,125 +282,14 @@ signoff:
 	wait $$lane || status=1; \
 	echo "== signoff run signoff/hpt_lane.toml (build/checks/signoff_hpt_lane.log)"; tail -45 build/checks/signoff_hpt_lane.log; \
 	signoff run signoff/hpt_top.toml --release -j 8 > build/checks/signoff_hpt_top.log 2>&1 & top=$$!; \
-	$(MAKE) eco-final > build/checks/eco_final.log 2>&1 & eco=$$!; \
 	for target in $(OWN_DATABASE_CHECKS); do $(MAKE) $$target || status=1; done; \
 	for target in $(OWN_SIMULATION_CHECKS); do \
 	  $(MAKE) $$target CHECK_LANE_DATABASE=$(LANE)/final.odb CHECK_TOP_DATABASE=$(TOP)/final.odb || status=1; \
 	done; \
 	wait $$top || status=1; \
 	echo "== signoff run signoff/hpt_top.toml (build/checks/signoff_hpt_top.log)"; tail -45 build/checks/signoff_hpt_top.log; \
-	wait $$eco || status=1; \
-	echo "== make eco-final (build/checks/eco_final.log)"; tail -20 build/checks/eco_final.log; \
-	signoff run signoff/hpt_top_eco.toml --release -j 8 > build/checks/signoff_hpt_top_eco.log 2>&1 & eco_signoff=$$!; \
-	for target in $(OWN_HIERARCHY_CHECKS) eco-frozen-check eco-database-checks; do $(MAKE) $$target || status=1; done; \
-	wait $$eco_signoff || status=1; \
-	echo "== signoff run signoff/hpt_top_eco.toml (build/checks/signoff_hpt_top_eco.log)"; tail -45 build/checks/signoff_hpt_top_eco.log; \
-	$(MAKE) eco-hierarchy-checks || status=1; \
+	$(MAKE) -j 4 --output-sync=target --keep-going $(OWN_HIERARCHY_CHECKS) || status=1; \
 	exit $$status
-
-# release 1.1: block error counting, an ECO on the released top. The patch is applied to a copy of the sources,
-# so that the released RTL and flow still build release 1.0.1
-ECO_SOURCES = $(shell find rtl model tb designs -type f -not -path '*/__pycache__/*' | sort) flow/synth.tcl flow/lib/kit.tcl flow/hpt_top/setup.tcl
-
-$(ECO)/tree.hash: FORCE
-	@flow/stamp.sh $@ $(ECO_PATCH) scripts/eco_design.py $(ECO_SOURCES)
-
-$(ECO)/hpt_top.json: $(ECO)/tree.hash
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r rtl model tb designs flow tests $(ECO_TREE)/
-	patch -s -p1 -d $(ECO_TREE) < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_TREE)/designs/hpt_top.json $(ECO_TREE) > $@
-
-# the patched top, synthesized by the released flow in the copy
-$(ECO)/synth.v: $(ECO)/hpt_top.json
-	cd $(ECO_TREE) && BLOCK=hpt_top OUT=$(CURDIR)/$(ECO) $(YOSYS) flow/synth.tcl > $(CURDIR)/$(ECO)/synth.log 2>&1 || (tail -20 $(CURDIR)/$(ECO)/synth.log; false)
-	@cat $(ECO)/synth_stat.rpt | grep -E "cells|Chip area" | head -3
-
-# the patch on the released top's final database: cones copied, new registers placed, clocked and stitched,
-# repairs, the changed nets routed, then fill and GDS as in the released flow
-ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef) $(LANE)/hpt_lane.lef
-
-ECO_ALSO_COPIED = $(shell echo 'source eco/setup.tcl; puts $$eco_also_copied' | tclsh)
-
-$(ECO)/patch.hash: $(ECO)/synth.v $(TOP)/final.odb FORCE
-	@flow/stamp.sh $@ $(ECO)/synth.v $(TOP)/final.odb $(TOP)/final.v flow/eco_cones.py flow/eco_patch.tcl eco/setup.tcl \
-	  $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc constraints/hpt_top_shift.sdc
-
-$(ECO)/eco_placed.odb: $(ECO)/patch.hash
-	python3 flow/eco_cones.py $(ECO)/synth.v $(TOP)/final.v $(ECO)/cones.json $(ECO_LEFS) \
-	  $(foreach pattern,$(ECO_ALSO_COPIED),--also '$(pattern)') | tee $(ECO)/cones.log
-	BLOCK=hpt_top OUT=$(ECO) START=$(TOP)/final.odb CONES=$(ECO)/cones.json $(OPENROAD) flow/eco_patch.tcl > $(ECO)/patch.log 2>&1 || (tail -20 $(ECO)/patch.log; false)
-
-$(ECO)/route.hash: $(ECO)/eco_placed.odb FORCE
-	@flow/stamp.sh $@ $< flow/eco_route.tcl eco/setup.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
-
-$(ECO)/eco_routed.odb: $(ECO)/route.hash
-	BLOCK=hpt_top OUT=$(ECO) $(OPENROAD) flow/eco_route.tcl > $(ECO)/route.log 2>&1 || (tail -20 $(ECO)/route.log; false)
-
-# the patch repaired on its routed wires, and the nets that the repairs change routed again
-$(ECO)/repair.hash: $(ECO)/eco_routed.odb FORCE
-	@flow/stamp.sh $@ $< $(TOP)/final.v flow/eco_repair.tcl eco/setup.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc constraints/hpt_top_shift.sdc
-
-$(ECO)/eco_repaired.odb: $(ECO)/repair.hash
-	BLOCK=hpt_top OUT=$(ECO) RELEASED_NETLIST=$(TOP)/final.v $(OPENROAD) flow/eco_repair.tcl > $(ECO)/repair.log 2>&1 || (tail -20 $(ECO)/repair.log; false)
-
-# drivers over the slew target swapped to their SLVT flavour in place
-$(ECO)/slew.hash: $(ECO)/eco_repaired.odb FORCE
-	@flow/stamp.sh $@ $< flow/eco_slew.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
-
-$(ECO)/eco.odb: $(ECO)/slew.hash
-	BLOCK=hpt_top OUT=$(ECO) $(OPENROAD) flow/eco_slew.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; false)
-
-$(ECO)/final.hash: $(ECO)/eco.odb FORCE
-	@flow/stamp.sh $@ $< flow/finish.tcl flow/gds.sh $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
-
-$(ECO)/final.odb: $(ECO)/final.hash
-	BLOCK=hpt_top OUT=$(ECO) CORNER=slow $(OPENROAD) flow/finish.tcl > $(ECO)/finish.log 2>&1 || (tail -20 $(ECO)/finish.log; false)
-	flow/gds.sh hpt_top $(ECO) > $(ECO)/gds.log 2>&1 || (tail -20 $(ECO)/gds.log; false)
-
-# the ECO sign-off's frozen table: the registers added and the released gates removed, committed with this generator
-signoff/hpt_top_eco_frozen.toml: $(ECO)/final.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py $(TOP)/final.v $(ECO)/final.v $@
-
-eco-frozen: signoff/hpt_top_eco_frozen.toml
-
-# the committed frozen table against the one that this build's netlists give
-eco-frozen-check: $(ECO)/final.odb
-	python3 scripts/eco_frozen.py $(TOP)/final.v $(ECO)/final.v $(ECO)/frozen.toml
-	cmp signoff/hpt_top_eco_frozen.toml $(ECO)/frozen.toml || (echo "eco-frozen-check: signoff/hpt_top_eco_frozen.toml is not this build's; run make eco-frozen"; false)
-
-# the own checks on the ECO top and its sign-off run, across the hierarchy with the released partition: those
-# that read the sign-off runs, and those that read only the databases (run beside the ECO's sign-off)
-eco-own-checks:
-	status=0; \
-	$(MAKE) eco-hierarchy-checks || status=1; \
-	$(MAKE) eco-database-checks || status=1; \
-	exit $$status
-
-# side by side, since they follow the ECO's sign-off at the end of the release run
-eco-hierarchy-checks:
-	$(MAKE) -j 4 --output-sync=target --keep-going $(OWN_HIERARCHY_CHECKS) CHECKS=build/checks/eco \
-	  SIGNOFF_RUNS="LANE=build/signoff/hpt_lane TOP=build/signoff/hpt_top_eco"
-
-eco-database-checks: $(ECO)/final.odb
-	status=0; \
-	BLOCK=hpt_top OUT=$(ECO) CORNER=slow STAGE=route DATABASE=$(ECO)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	for target in scan-shift-hpt_top four-state-hpt_top; do \
-	  $(MAKE) $$target CHECK_LANE_DATABASE=$(LANE)/final.odb CHECK_TOP_DATABASE=$(ECO)/final.odb || status=1; \
-	done; \
-	exit $$status
-
-# the run inputs of release 1.1, from the patched model; the bench reads them from the project's tests/cases
-eco-cases: $(ECO)/hpt_top.json
-	$(MAKE) -C $(ECO_TREE)/model
-	cp $(addprefix $(ECO_TREE)/tests/cases/,block_count.txt mode_change.txt block_reset.txt) tests/cases/
-
-eco-tree: $(ECO)/hpt_top.json
-eco-synth: $(ECO)/synth.v
-eco-patch: $(ECO)/eco.odb
-eco-final: $(ECO)/final.odb
 
 clean-flow:
 	rm -rf $(LANE) $(TOP) build/flow

@@ -161,7 +161,10 @@
       "+test=skew",
       "+test=framing",
       "+test=reset +seed=1 +verilator+rand+reset+2",
-      "+test=reset +seed=2 +verilator+rand+reset+2"
+      "+test=reset +seed=2 +verilator+rand+reset+2",
+      "+test=block_count",
+      "+test=mode_change",
+      "+test=block_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,5 @@
 PYTHON ?= python3
-CASES := workload exit monitor b3 regaccess skew reset framing
+CASES := workload exit monitor b3 regaccess skew reset framing block_count mode_change block_reset
 
 all: $(CASES:%=../tests/cases/%.txt)
 

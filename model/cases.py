@@ -7,9 +7,9 @@ import os
 import sys
 
 from hpt_model import (
-    CHANNELS, COLUMNS, JUST_NONE, LANE_FRAME_BYTES, LANE_ROW_BYTES, LOP, NORM, AIS,
-    Line, MonitorEntry, PathState, PointerEntry, Receiver, channel_of, default_trace,
-    filler, frame_key, lane_position, local_of, scrambler_byte, trace_value,
+    CHANNELS, COLUMNS, JUST_NONE, LANE_FRAME_BYTES, LANE_ROW_BYTES, LOP, NORM, AIS, ROWS,
+    CountingMode, Line, MonitorEntry, PathState, PointerEntry, Receiver, channel_of, default_trace,
+    filler, frame_key, lane_of, lane_position, local_of, scrambler_byte, trace_value,
 )
 
 BROADCAST = 8
@@ -22,6 +22,16 @@ PREROLL_BYTES = 256
 LANE_PERIOD_PS = 3215
 A1_WORD = 0xF6F6
 A2_WORD = 0x2828
+CORE_PERIOD_PS = 941
+# the mode-change window of the interface, in core cycles and in STS-1 columns at the lane pins
+MODE_WINDOW_CYCLES = 8192
+COLUMN_CYCLES = 96 * (LANE_PERIOD_PS / 2) / CORE_PERIOD_PS
+MODE_WINDOW_COLUMNS = int(-(-MODE_WINDOW_CYCLES // COLUMN_CYCLES))
+# a byte this many columns clear of a zone's edge is placed in that zone; the bench measures it again
+MODE_MARGIN = 4
+# other B3 and G1 bytes of a checked channel this near the write are measured again by the bench
+MODE_CLEAR = 30
+MODE_OLD, MODE_NEW, MODE_INSIDE, MODE_EDGE, MODE_NONE = range(5)
 
 
 def norm_word(pointer):
@@ -93,6 +103,12 @@ class Case:
         self.expected_c2 = 0x02
         self.payload = {}
         self.freeze = None
+        self.mode_writes = []
+        self.mode_write = None
+        self.core_resets = []
+        self.core_restart = None
+        self.expect_mode = []
+        self.mode_bytes = []
 
     def fill(self, target, first, last, entry):
         self.fills.append((target, first, last, entry.value()))
@@ -146,17 +162,55 @@ class Case:
             assert probe.tx_byte(frame, row, column, channel) == filler(frame, row, column, channel)
             self.payload[(frame, row, column, channel)] = value ^ scrambler_byte(row, column * 768 + channel)
 
-    def monitor_at(self, channel, position):
-        """Monitor entry of a channel after every event up to position, and the later events."""
+    def counting_mode(self):
+        return CountingMode(self.mode_writes, self.core_resets)
+
+    def sweep_between(self, after, upto):
+        """The first core reset later than line key after and not later than upto, or None."""
+        for position in sorted(self.core_resets):
+            if after < frame_key(*position) <= upto:
+                return position
+        return None
+
+    def monitor_at(self, channel, position, mode=None):
+        """Monitor entry of a channel after every event up to position, and the later events.
+
+        mode gives BLOCK_COUNT for an event at a line position; a core reset sweeps the entry.
+        """
+        mode = mode or self.counting_mode().at
         entry = self.monitor.get(channel, MonitorEntry())
         result = MonitorEntry(entry.expected, entry.received, entry.path.value(), entry.counters)
         later = []
+        done = -1
         for kind, data, where in self.receiver.events(channel):
             if frame_key(*where) <= frame_key(*position):
-                result.apply(kind, data, self.expected_c2)
+                if self.sweep_between(done, frame_key(*where)):
+                    result = MonitorEntry()
+                result.apply(kind, data, self.expected_c2, mode(where))
+                done = frame_key(*where)
             else:
                 later.append((kind, data, where))
+        if self.sweep_between(done, frame_key(*position)):
+            result = MonitorEntry()
         return result, later
+
+    def next_change(self, channel, select, mask, entry, later, position):
+        """Line position of the first later event or sweep that changes the masked bytes."""
+        value = entry.select(select)
+        mode = self.counting_mode().at
+        probe = MonitorEntry(entry.expected, entry.received, entry.path.value(), entry.counters)
+        done = frame_key(*position)
+        for kind, data, where in later:
+            swept = self.sweep_between(done, frame_key(*where))
+            if swept:
+                probe = MonitorEntry()
+                if probe.select(select) & mask != value & mask:
+                    return swept
+            probe.apply(kind, data, self.expected_c2, mode(where))
+            done = frame_key(*where)
+            if probe.select(select) & mask != value & mask:
+                return where
+        return self.frames, 0, 0
 
     def add_monitor_check(self, channel, select, mask=(1 << 128) - 1, at=None):
         at = at or self.checkpoint
@@ -165,21 +219,62 @@ class Case:
                 del self.expect_monitor[index]
                 mask |= other_mask
                 break
-        entry, later = self.monitor_at(channel, self.checkpoint_position(channel, at))
+        position = self.checkpoint_position(channel, at)
+        entry, later = self.monitor_at(channel, position)
         value = entry.select(select)
-        until = (self.frames, 0, 0)
-        probe = MonitorEntry(entry.expected, entry.received, entry.path.value(), entry.counters)
-        for kind, data, where in later:
-            probe.apply(kind, data, self.expected_c2)
-            if probe.select(select) & mask != value & mask:
-                until = where
-                break
+        until = self.next_change(channel, select, mask, entry, later, position)
+        self.check_freeze(channel, select, until)
+        self.expect_monitor.append((channel, select, value, mask, at, until))
+        return value
+
+    def check_freeze(self, channel, select, until):
         if self.freeze and until != (self.frames, 0, 0):
             # bytes already in the buffers are still processed after the lanes stop
             frame, row, j = self.freeze
             assert frame_key(*until) > frame_key(frame, row, j // 96 + 1), (channel, select, until)
-        self.expect_monitor.append((channel, select, value, mask, at, until))
-        return value
+
+    def add_mode_check(self, channel, mask):
+        """Counters of a channel at the checkpoint around the write of BLOCK_COUNT in traffic.
+
+        At most one B3 or G1 byte of the channel may fall in or near the write's window. The
+        check holds the counters with that byte counted by the old value and by the new one,
+        and the byte's zone; every other byte near the window is listed with its zone, which
+        the bench measures again. Returns the zone of the byte of each kind nearest the write.
+        """
+        (write_frame, write_row, write_j), written = self.mode_write
+        write_key = frame_key(write_frame, write_row, write_j // 96)
+        kinds = [kind for kind, low in ((1, 0), (3, 16)) if mask & (0xFFFF << low)]
+        position = self.checkpoint_position(channel, self.checkpoint)
+        nominal = self.counting_mode().at
+        old = nominal(divmod_key(write_key - 1))
+        target = None
+        zone = MODE_NONE
+        nearest = {}
+        for kind, _, where in self.receiver.events(channel):
+            if kind not in kinds or frame_key(*where) > frame_key(*position):
+                continue
+            offset = frame_key(*where) - write_key
+            placed = mode_zone(offset)
+            if kind not in nearest or abs(offset) < nearest[kind][0]:
+                nearest[kind] = (abs(offset), placed)
+            if placed in (MODE_INSIDE, MODE_EDGE):
+                assert target is None, (channel, where)
+                target = where
+                zone = placed
+            elif -(MODE_WINDOW_COLUMNS + MODE_CLEAR) < offset < MODE_CLEAR:
+                self.mode_bytes.append((channel,) + lane_byte_index(channel, where) + (placed,))
+        values = []
+        until = (self.frames, 0, 0)
+        for counted in (old, written):
+            entry, later = self.monitor_at(channel, position,
+                                           lambda where, counted=counted: counted if where == target else nominal(where))
+            values.append(entry.counters)
+            until = min(until, self.next_change(channel, 3, mask, entry, later, position), key=lambda p: frame_key(*p))
+        self.check_freeze(channel, 3, until)
+        assert (values[0] & mask != values[1] & mask) == (target is not None), channel
+        lane, index = lane_byte_index(channel, target) if target else (0, 0)
+        self.expect_mode.append((channel, values[0], values[1], mask, self.checkpoint, until, lane, index, zone))
+        return {kind: placed for kind, (_, placed) in nearest.items()}
 
     def checkpoint_position(self, channel, at):
         frame, row, j = at
@@ -240,6 +335,10 @@ class Case:
             lines.append("b3err %d %d %02x" % (frame, channel, mask))
         for (frame, row, column, channel), value in sorted(self.payload.items()):
             lines.append("payload %d %d %d %d %02x" % (frame, row, column, channel, value))
+        if self.mode_write:
+            lines.append("mode_write %d %d %d %02x" % (self.mode_write[0] + (self.mode_write[1],)))
+        if self.core_restart:
+            lines.append("core_reset %d %d %d %d" % self.core_restart)
         for lane, local, value, position in self.pointer_writes:
             lines.append("ptrwrite %d %d %016x %d %d %d" % ((lane, local, value) + position))
         for target, first, last, value, position in self.traffic_fills:
@@ -257,11 +356,41 @@ class Case:
             lines.append("expect_mon %d %d %032x %032x %d %d %d %d %d %d" % ((channel, select, value, mask) + at + until))
         for channel, select, before, after, position in self.expect_monitor_either:
             lines.append("expect_mon_either %d %d %032x %032x %d %d %d" % ((channel, select, before, after) + position))
+        for channel, lane, index, zone in self.mode_bytes:
+            lines.append("mode_byte %d %d %d %d" % (channel, lane, index, zone))
+        for channel, before, after, mask, at, until, lane, index, zone in self.expect_mode:
+            lines.append("expect_mode %d %016x %016x %016x %d %d %d %d %d %d %d %d %d"
+                         % ((channel, before, after, mask) + at + until + (lane, index, zone)))
         for address, value, mask in self.expect_register:
             lines.append("expect_reg %04x %02x %02x" % (address, value, mask))
         lines.append("end")
         with open(os.path.join(directory, self.name + ".txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
+
+
+def divmod_key(key):
+    frame, rest = divmod(key, ROWS * COLUMNS)
+    return (frame,) + divmod(rest, COLUMNS)
+
+
+def lane_byte_index(channel, position):
+    """Lane and lane byte index of a channel's byte at a line position."""
+    frame, row, column = position
+    line_column = column * 768 + channel
+    j = 2 * (line_column // 16) + line_column % 2
+    assert lane_position(lane_of(channel), j) == (column, channel)
+    return lane_of(channel), frame * LANE_FRAME_BYTES + row * LANE_ROW_BYTES + j
+
+
+def mode_zone(offset):
+    """Zone of a byte offset columns after the write of BLOCK_COUNT, as the case places it."""
+    if offset <= -(MODE_WINDOW_COLUMNS + MODE_MARGIN):
+        return MODE_OLD
+    if offset >= 1 + MODE_MARGIN:
+        return MODE_NEW
+    if -(MODE_WINDOW_COLUMNS - MODE_MARGIN) <= offset <= 1 - MODE_MARGIN:
+        return MODE_INSIDE
+    return MODE_EDGE
 
 
 def lanes_for(delays, phases):
@@ -620,10 +749,199 @@ def framing_case():
     return case
 
 
+def error_mask(count, turn):
+    """B3 error mask with count bits set, turned left by turn bits."""
+    bits = (1 << count) - 1
+    turn %= 8
+    return ((bits << turn) | (bits >> (8 - turn))) & 0xFF
+
+
+def spread(used):
+    """Channels spread over the partitions, banks and local channels, skipping used ones."""
+    for index in range(CHANNELS):
+        channel = (97 * index + 5) % CHANNELS
+        if channel not in used:
+            used.add(channel)
+            yield channel
+
+
+def block_count_case():
+    # BLOCK_COUNT is set before the lanes start, and frame 2's B3 bytes are the first that count
+    delays = [50, 12, 95, 33, 140, 7, 70, 118]
+    phases = [2600, 400, 1500, 3000, 900, 2100, 100, 1800]
+    assert skew_bytes(lanes_for(delays, phases)) < 24
+    case = Case("block_count", 3, lanes_for(delays, phases), [((1, 0, 1), (2,) + RUN_END)], (2, 1, 480))
+    case.freeze = (2, 1, 6000)
+    case.expected_c2 = 0x13
+    case.register_writes += [(0x0003, 0x13), (0x0005, 0x01)]
+    case.mode_writes.append(((0, 0, 0), 1))
+    pick = spread(set())
+    checks = []
+
+    # every B3 error count and every REI-P value
+    for index in range(18):
+        channel = next(pick)
+        if index % 9:
+            case.b3_errors[(1, channel)] = error_mask(index % 9, channel)
+        case.g1[channel] = ((index % 16) << 4) | (channel & 7)
+        checks.append((channel, 3, byte_mask(0, 1, 2, 3)))
+
+    # saturation: B3 count and errors, REI-P count and value
+    for b3, errors, rei, far_end in ((0xFFFE, 3, 0xFFFE, 8), (0xFFFF, 8, 0xFFFF, 1), (0xFFFE, 0, 0xFFFE, 0),
+                                     (0xFFFE, 1, 0xFFFE, 9), (0xFFFD, 5, 0xFFFD, 15)):
+        channel = next(pick)
+        if errors:
+            case.b3_errors[(1, channel)] = error_mask(errors, channel)
+        case.g1[channel] = far_end << 4
+        case.monitor_writes.append((channel, 3, (0x0102 << 48) | (0x0304 << 32) | (rei << 16) | b3))
+        checks.append((channel, 3, byte_mask(*range(8))))
+
+    # pointer events of frame 1 (AIS, LOP, increment, decrement, NDF, recovery from LOP) with
+    # AIS-P and LOP-P preset to the other value and the justification counts near saturation
+    both = (1 << 26) | (1 << 27)
+    for entry, word, path, counters, errors in (
+            (PointerEntry(state=NORM, pointer=522, ais_count=2), 0xFFFF, 1 << 27, 0, 0),
+            (PointerEntry(state=NORM, pointer=522, inv_count=7), 522, 1 << 26, 0, 0),
+            (PointerEntry(state=NORM, pointer=522), inc_word(522), both, 0xFFFE << 32, 4),
+            (PointerEntry(state=NORM, pointer=522), dec_word(522), both, (0xFFFF << 48) | (0x0010 << 32), 7),
+            (PointerEntry(state=NORM, pointer=522), ndf_word(300), 1 << 27, 0, 5),
+            (PointerEntry(state=LOP, pointer=522, candidate=300, candidate_count=2), norm_word(300), 1 << 27, 0, 0)):
+        channel = next(pick)
+        case.fill(lane_of(channel), local_of(channel), local_of(channel), entry)
+        case.h1h2[(1, channel)] = word
+        case.monitor_writes.append((channel, 2, path))
+        if counters:
+            case.monitor_writes.append((channel, 3, counters))
+        if errors:
+            case.b3_errors[(1, channel)] = error_mask(errors, channel)
+        checks += [(channel, 2, byte_mask(3)), (channel, 3, byte_mask(*range(8)))]
+
+    # RDI-P: G1, RDI candidate, count and RDI-P before the event
+    for g1, candidate, count, rdi in ((0x08, 1, 4, 0), (0x58, 1, 4, 0), (0x98, 1, 4, 0), (0x00, 0, 4, 1),
+                                      (0x08, 1, 3, 0), (0x88, 0, 4, 1)):
+        channel = next(pick)
+        case.g1[channel] = g1
+        case.monitor_writes.append((channel, 2, (candidate << 21) | (count << 22) | (rdi << 25)))
+        checks += [(channel, 2, byte_mask(2, 3)), (channel, 3, byte_mask(2, 3))]
+
+    # C2: C2, candidate, count, PLM-P and UNEQ-P before the event
+    for c2, candidate, count, plm, uneq in ((0x00, 0x00, 4, 1, 0), (0x01, 0x01, 4, 1, 1), (0x13, 0x13, 4, 1, 0),
+                                            (0x04, 0x04, 4, 0, 1), (0x18, 0x18, 4, 0, 0), (0xF6, 0xF6, 4, 0, 0),
+                                            (0x12, 0x12, 3, 0, 0), (0x05, 0x04, 4, 1, 0)):
+        channel = next(pick)
+        case.c2[channel] = c2
+        case.monitor_writes.append((channel, 2, (candidate << 8) | (count << 16) | (plm << 19) | (uneq << 20)))
+        checks.append((channel, 2, byte_mask(1, 2)))
+
+    # trace acceptance on frame 1's J1: matched, mismatched, bad CRC-7, run one short
+    for index in range(4):
+        channel = next(pick)
+        trace = default_trace(channel)
+        if index == 2:
+            trace[0] ^= 0x01
+        case.traces[channel] = trace
+        expected = trace_value(trace)
+        if index == 1:
+            expected ^= 0x5A << 40
+        case.monitor_writes.append((channel, 0, expected))
+        case.monitor_writes.append((channel, 1, trace_value([trace[15]] + trace[0:15])))
+        case.monitor_writes.append((channel, 2, 31 if index != 3 else 30))
+        checks += [(channel, 1, (1 << 128) - 1), (channel, 2, byte_mask(0))]
+    case.build()
+    for channel, select, mask in checks:
+        case.add_monitor_check(channel, select, mask)
+    common_status_checks(case)
+    case.expect_register.append((0x0005, 0x01, 0xFF))
+    return case
+
+
+def mode_change_case():
+    delays = [9, 88, 41, 130, 64, 20, 101, 150]
+    phases = [1200, 2800, 600, 2000, 3100, 300, 1600, 2400]
+    assert skew_bytes(lanes_for(delays, phases)) < 24
+    case = Case("mode_change", 3, lanes_for(delays, phases), [((1, 0, 1), (2,) + RUN_END)], (2, 5, 480))
+    case.freeze = (2, 5, 6000)
+    case.mode_write = ((2, 2, 40 * 96), 1)
+    case.mode_writes.append(((2, 2, 40), 1))
+
+    # pointers 522 + k put frame 2's first counted B3 byte, and pointers 348 + k frame 2's G1 byte,
+    # at row 1 column 3 + k (row 2 column k - 84 from k = 87), 127 - k columns before the write
+    # for k up to 86 and 124 - k columns before it from there
+    zones = (
+        (MODE_OLD, (10, 35, 60, 72)),
+        (MODE_EDGE, (75, 79, 124, 126)),
+        (MODE_INSIDE, (82, 86, 95, 110, 121)),
+        (MODE_NEW, (129, 131, 140, 160, 172)),
+    )
+    cursor = [0] * 8
+    fills = 0
+    placed = []
+    for base, outer in ((522, list(range(9))), (348, [0, 1, 2, 5, 8, 9, 12, 15])):
+        for zone, offsets in zones:
+            # B3 counts 0 to 8 and REI-P values of each kind in the outer zones; in and near the
+            # window values that the modes count apart
+            values = outer if zone in (MODE_OLD, MODE_NEW) else [2 + i for i in range(len(offsets))]
+            for turn, k in enumerate(offsets):
+                share = values[turn::len(offsets)]
+                lane = fills % 8
+                fills += 1
+                first = cursor[lane]
+                cursor[lane] += len(share)
+                case.fill(lane, first, first + len(share) - 1, PointerEntry(state=NORM, pointer=base + k))
+                for local, value in zip(range(first, first + len(share)), share):
+                    channel = channel_of(lane, local)
+                    if base == 522:
+                        if value:
+                            case.b3_errors[(1, channel)] = error_mask(value, channel)
+                        case.g1[channel] = (((local + lane) % 16) << 4) | (channel & 7)
+                    else:
+                        case.g1[channel] = (value << 4) | (channel & 7)
+                    placed.append((channel, 1 if base == 522 else 3, zone))
+
+    # counters that the write must leave as they are
+    old_side = [channel for channel, kind, zone in placed if kind == 1 and zone == MODE_OLD]
+    new_side = [channel for channel, kind, zone in placed if kind == 1 and zone == MODE_NEW]
+    preloaded = {old_side[1]: 0x1234_ABCD_FFF0_7FFE, new_side[2]: 0x0001_0002_FFFE_7FFF}
+    for channel, value in preloaded.items():
+        case.monitor_writes.append((channel, 3, value))
+    case.build()
+    for channel, kind, zone in placed:
+        mask = byte_mask(*range(8)) if channel in preloaded else byte_mask(0, 1, 2, 3)
+        assert case.add_mode_check(channel, mask)[kind] == zone, channel
+    common_status_checks(case)
+    case.expect_register.append((0x0005, 0x01, 0xFF))
+    return case
+
+
+def block_reset_case():
+    delays = [77, 24, 3, 110, 58, 135, 46, 90]
+    phases = [500, 2200, 2900, 1000, 1700, 200, 3000, 1300]
+    assert skew_bytes(lanes_for(delays, phases)) < 24
+    segments = [((1, 0, 1), (1, 5, 0)), ((2, 0, 1), (2,) + RUN_END)]
+    case = Case("block_reset", 3, lanes_for(delays, phases), segments, (2, 3, 1000))
+    case.expected_c2 = 0x5A
+    case.register_writes += [(0x0003, 0x5A), (0x0005, 0x01)]
+    case.mode_writes.append(((0, 0, 0), 1))
+    # a core reset when the mapper reaches row 5 of frame 1, after which the lanes start on frame 2
+    case.core_resets.append((1, 5, 0))
+    case.core_restart = (1, 5, 0, 2)
+    pick = spread(set())
+    channels = [next(pick) for _ in range(32)]
+    for index, channel in enumerate(channels):
+        case.g1[channel] = ((index % 16) << 4) | (channel & 7)
+    case.build()
+    for at in ((1, 3, 1000), (2, 3, 1000)):
+        for channel in channels:
+            case.add_monitor_check(channel, 3, byte_mask(2, 3), at=at)
+    common_status_checks(case)
+    case.expect_register.append((0x0005, 0x00, 0xFF))
+    return case
+
+
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
     for builder in (workload, exit_case, monitor_case, b3_case, regaccess_case, skew_case, reset_case,
-                    framing_case):
+                    framing_case, block_count_case, mode_change_case, block_reset_case):
         case = builder()
         case.write(directory)
         print("wrote", case.name)

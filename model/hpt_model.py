@@ -3,7 +3,9 @@
 The line side builds an STS-768 line with a transmitter that follows the
 same SPE layout rules as the receiver, so that a consistent scenario gives
 known pointer, mark, B3 and path monitor results.  The receive side
-interprets the line as the specification describes it.
+interprets the line as the specification describes it.  The path monitor
+counts B3 and far-end errors by bits or, with BLOCK_COUNT set, by errored
+blocks; the case gives the bit's writes by line position.
 """
 
 A1 = 0xF6
@@ -555,6 +557,27 @@ class Receiver:
 
 # path monitor
 
+class CountingMode:
+    """BLOCK_COUNT along the line.
+
+    writes holds ((frame, row, column), value) pairs; an event at or after a
+    write's line position counts by its value.  A core reset returns the bit
+    to 0 from its position on.
+    """
+
+    def __init__(self, writes=(), resets=()):
+        self.writes = sorted((frame_key(*position), value) for position, value in writes)
+        self.resets = sorted(frame_key(*position) for position in resets)
+
+    def at(self, position):
+        key = frame_key(*position)
+        value = 0
+        last_reset = max([reset for reset in self.resets if reset <= key], default=-1)
+        for written, written_value in self.writes:
+            if last_reset <= written <= key:
+                value = written_value
+        return value
+
 class PathState:
     FIELDS = (
         ("trace_run", 0, 6), ("trace_accepted", 6, 1), ("tim", 7, 1),
@@ -589,7 +612,7 @@ class MonitorEntry:
         self.counters &= ~(0xFFFF << (16 * index))
         self.counters |= value << (16 * index)
 
-    def apply(self, kind, data, expected_c2):
+    def apply(self, kind, data, expected_c2, block_count=0):
         path = self.path
         if kind == 0:
             leaving = self.received & 0xFF
@@ -600,7 +623,7 @@ class MonitorEntry:
                 path.trace_accepted = 1
                 path.tim = 1 if self.received != self.expected else 0
         elif kind == 1:
-            self.add(0, data)
+            self.add(0, min(data, 1) if block_count else data)
         elif kind == 2:
             if data == path.c2_candidate:
                 path.c2_count = min(path.c2_count + 1, 5)
@@ -620,7 +643,9 @@ class MonitorEntry:
             if path.rdi_count == 5:
                 path.rdi = rdi
             rei = data >> 4
-            self.add(1, rei if rei <= 8 else 0)
+            if rei > 8:
+                rei = 0
+            self.add(1, min(rei, 1) if block_count else rei)
         elif kind == 4:
             state = data & 3
             path.ais = 1 if state == AIS else 0

@@ -392,6 +392,7 @@ module hpt_top (
 
   // path monitor
   logic [7:0]   expected_c2;
+  logic         block_count;
   logic         sweep_busy;
   logic         access_start;
   logic         access_write;
@@ -408,6 +409,7 @@ module hpt_top (
     .reset_n        (monitor_reset_n),
     .test_mode      (test_mode),
     .expected_c2    (expected_c2),
+    .block_count    (block_count),
     .ev_valid       (ev_valid),
     .ev_type        (ev_type),
     .ev_channel     (ev_channel),
@@ -458,6 +460,7 @@ module hpt_top (
     .held_lanes      (held_lanes),
     .restart         (restart),
     .expected_c2     (expected_c2),
+    .block_count     (block_count),
     .sweep_busy      (sweep_busy),
     .access_start    (access_start),
     .access_write    (access_write),

@@ -18,9 +18,8 @@ else
   tree="dirty, $changes paths modified or untracked"
 fi
 
-# expected views: file, level, kind, generator. Release 1.1 keeps the partition of release 1.0.1 and has the
-# ECO top
-release=${RELEASE:-1.0.1}
+# expected views: file, level, kind, generator
+release=${RELEASE:-1.2}
 expected=()
 for level in hpt_lane hpt_top; do
   abstract="make views (flow/abstract.tcl)"
@@ -28,14 +27,6 @@ for level in hpt_lane hpt_top; do
   extraction="make signoff (signoff run signoff/$level.toml, its extraction)"
   pins="make views (scripts/pin_table.tcl)"
   [ $level = hpt_lane ] && abstract="make abstract-hpt_lane (flow/abstract.tcl)"
-  if [ "$release" = 1.1 ]; then
-    pins="make views-eco (scripts/pin_table.tcl)"
-    if [ $level = hpt_top ]; then
-      abstract="make views-eco (flow/abstract.tcl)"
-      layout="make eco-final"
-      extraction="make signoff (signoff run signoff/hpt_top_eco.toml, its extraction)"
-    fi
-  fi
   expected+=("$level.gds|$level|GDS|$layout (flow/gds.sh)")
   expected+=("$level.lef|$level|LEF|$abstract")
   for corner in slow typical fast; do

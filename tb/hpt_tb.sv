@@ -16,6 +16,12 @@ module hpt_tb;
   localparam real EXIT_PHASE_SPACING_PS = 100.0;
   localparam real LINE_GBPS_GOAL = 39.8;
   localparam logic [63:0] IDLE_ENTRY = 64'h2;
+  localparam int MODE_WINDOW_CYCLES = 8192;
+  localparam int ZONE_OLD = 0;
+  localparam int ZONE_NEW = 1;
+  localparam int ZONE_INSIDE = 2;
+  localparam int ZONE_EDGE = 3;
+  localparam int ZONE_NONE = 4;
 
   // clocks and resets
 
@@ -182,7 +188,18 @@ module hpt_tb;
     int frame;
     int row;
     int column;
+    bit has_other;
+    int event_lane;
+    int event_index;
+    int zone;
   } monitor_t;
+
+  typedef struct {
+    int channel;
+    int lane;
+    int index;
+    int zone;
+  } mode_byte_t;
 
   typedef struct {
     int lane;
@@ -215,6 +232,25 @@ module hpt_tb;
   string test_name = "workload";
   int seed = 1;
 
+  // write of PM_CONTROL in traffic, and the bytes placed against it
+  bit mode_write_set = 0;
+  int mode_frame = 0;
+  int mode_row = 0;
+  int mode_j = 0;
+  logic [7:0] mode_value = 0;
+  bit mode_written = 0;
+  longint mode_request_bits [8];
+  longint mode_answer_bits [8];
+  mode_byte_t mode_bytes [$];
+  int zone_count [3];
+
+  // core reset in traffic, and the frame on which the lanes start again
+  bit core_reset_set = 0;
+  int core_reset_frame = 0;
+  int core_reset_row = 0;
+  int core_reset_j = 0;
+  int restart_frame = 0;
+
   function automatic void load_actions(string name);
     int file;
     string text;
@@ -229,6 +265,11 @@ module hpt_tb;
     int g;
     int h;
     int k;
+    int lane;
+    int index;
+    int zone;
+    logic [127:0] wide_other;
+    mode_byte_t mode_record;
     logic [63:0] entry;
     logic [63:0] mask;
     logic [127:0] wide;
@@ -323,6 +364,7 @@ module hpt_tb;
         monitor_record.frame = d;
         monitor_record.row = e;
         monitor_record.column = f;
+        monitor_record.has_other = 0;
         if (key == "expect_mon") begin
           monitor_record.mask = wide_mask;
           monitor_checks.push_back(monitor_record);
@@ -331,6 +373,39 @@ module hpt_tb;
           monitor_record.mask = '1;
           monitor_either.push_back(monitor_record);
         end
+      end else if (key == "expect_mode") begin
+        count = $sscanf(text, "%s %d %h %h %h %d %d %d %d %d %d %d %d %d", key, a, wide, wide_other, wide_mask,
+                        g, h, k, d, e, f, lane, index, zone);
+        monitor_record.channel = a;
+        monitor_record.select = 3;
+        monitor_record.value = wide;
+        monitor_record.other = wide_other;
+        monitor_record.mask = wide_mask;
+        monitor_record.at_frame = g;
+        monitor_record.at_row = h;
+        monitor_record.at_j = k;
+        monitor_record.frame = d;
+        monitor_record.row = e;
+        monitor_record.column = f;
+        monitor_record.has_other = 1;
+        monitor_record.event_lane = lane;
+        monitor_record.event_index = index;
+        monitor_record.zone = zone;
+        monitor_checks.push_back(monitor_record);
+      end else if (key == "mode_byte") begin
+        count = $sscanf(text, "%s %d %d %d %d", key, a, lane, index, zone);
+        mode_record.channel = a;
+        mode_record.lane = lane;
+        mode_record.index = index;
+        mode_record.zone = zone;
+        mode_bytes.push_back(mode_record);
+      end else if (key == "mode_write") begin
+        count = $sscanf(text, "%s %d %d %d %h", key, mode_frame, mode_row, mode_j, a);
+        mode_value = a[7:0];
+        mode_write_set = 1;
+      end else if (key == "core_reset") begin
+        count = $sscanf(text, "%s %d %d %d %d", key, core_reset_frame, core_reset_row, core_reset_j, restart_frame);
+        core_reset_set = 1;
       end else if (key == "expect_reg") begin
         count = $sscanf(text, "%s %h %h %h", key, a, b, c);
         register_checks.push_back({a[15:0], b[7:0], c[7:0]});
@@ -389,6 +464,8 @@ module hpt_tb;
     logic [7:0] status;
     for (int attempt = 0; attempt < 200; attempt++) begin
       reg_read(partition_address(lane, 8'h11), status);
+      if (status[7:1] !== 7'd0)
+        fail($sformatf("partition %0d: PTR_COMMAND read %02h", lane, status));
       if (!status[0])
         return;
     end
@@ -456,16 +533,6 @@ module hpt_tb;
     return (select < 2) ? 16 : (select == 2) ? 4 : 8;
   endfunction
 
-  task automatic monitor_wait();
-    logic [7:0] status;
-    for (int attempt = 0; attempt < 200; attempt++) begin
-      reg_read(16'h0013, status);
-      if (!status[0])
-        return;
-    end
-    fail("monitor command stayed busy");
-  endtask
-
   task automatic monitor_point(int channel, int select);
     if (monitor_channel_cached < 0 || channel[7:0] != monitor_channel_cached[7:0])
       reg_write(16'h0010, 8'(channel));
@@ -515,10 +582,65 @@ module hpt_tb;
     return 2 * (channel / 16) + (channel % 2);
   endfunction
 
+  // zone of a lane byte at the pins against the write of PM_CONTROL, from the lane words on the pins
+  // at the request and at the answer; a byte that either test cannot place counts as inside
+  function automatic int measured_zone(int lane, int index);
+    real ahead;
+    ahead = real'(mode_request_bits[lane] - (8 * longint'(index) + 7)) * LANE_PERIOD / 16.0;
+    if (ahead >= MODE_WINDOW_CYCLES * core_period)
+      return ZONE_OLD;
+    if (8 * longint'(index) >= mode_answer_bits[lane] + 32)
+      return ZONE_NEW;
+    return ZONE_INSIDE;
+  endfunction
+
+  function automatic string zone_name(int zone);
+    case (zone)
+      ZONE_OLD: return "before the window";
+      ZONE_NEW: return "after the answer";
+      ZONE_INSIDE: return "inside the window";
+      ZONE_EDGE: return "at an edge of the window";
+      default: return "away from the window";
+    endcase
+  endfunction
+
+  // a byte placed in a zone by the model must be measured there; a byte at an edge takes the measured zone
+  function automatic int placed_zone(int channel, int lane, int index, int zone, string what);
+    int measured;
+    if (zone == ZONE_NONE)
+      return ZONE_OLD;
+    if (!mode_written) begin
+      fail($sformatf("%s: channel %0d is checked against a write of PM_CONTROL that was not made", what, channel));
+      return ZONE_OLD;
+    end
+    measured = measured_zone(lane, index);
+    zone_count[measured]++;
+    if (zone != ZONE_EDGE && measured != zone)
+      fail($sformatf("%s: the byte of channel %0d at lane %0d byte %0d was placed %s but came %s",
+                     what, channel, lane, index, zone_name(zone), zone_name(measured)));
+    return measured;
+  endfunction
+
   task automatic monitor_expect(monitor_t check, string what);
     logic [127:0] value;
+    int zone;
+    bit match;
     monitor_read(check.channel, check.select, value, check.mask);
-    if ((value & check.mask) !== (check.value & check.mask))
+    zone = check.has_other ? placed_zone(check.channel, check.event_lane, check.event_index, check.zone, what)
+                           : ZONE_OLD;
+    match = (value & check.mask) === (check.value & check.mask);
+    if (zone == ZONE_NEW)
+      match = (value & check.mask) === (check.other & check.mask);
+    else if (zone == ZONE_INSIDE)
+      match = match || (value & check.mask) === (check.other & check.mask);
+    if (!match && check.has_other && check.zone == ZONE_NONE)
+      fail($sformatf("%s: monitor channel %0d counters are %016h, expected %016h under mask %016h with no byte near the write",
+                     what, check.channel, value[63:0], check.value[63:0], check.mask[63:0]));
+    else if (!match && check.has_other)
+      fail($sformatf("%s: monitor channel %0d counters are %016h under mask %016h; with its byte %s, %016h counts it by the old value and %016h by the new one",
+                     what, check.channel, value[63:0], check.mask[63:0], zone_name(zone), check.value[63:0],
+                     check.other[63:0]));
+    else if (!match)
       fail($sformatf("%s: monitor channel %0d select %0d is %032h, expected %032h under mask %032h",
                      what, check.channel, check.select, value, check.value, check.mask));
     if (check.frame < frames && mapper_reached(check.frame, check.row, check.column * 96 + local_of(check.channel)))
@@ -638,7 +760,7 @@ module hpt_tb;
     end
   endtask
 
-  task automatic bring_up(string what);
+  task automatic bring_up(string what, bit map_checks = 0);
     core_rst_n = 0;
     ring_rst_n = 0;
     lane_rst_n = 0;
@@ -659,6 +781,8 @@ module hpt_tb;
     join
     wait_core(20);
     u_scoreboard.enabled = 1;
+    if (map_checks)
+      register_map_checks(what);
     setup(what);
   endtask
 
@@ -842,6 +966,246 @@ module hpt_tb;
       fail($sformatf("%s: monitor channel 0 expected trace is %032h after the sweep", what, value));
   endtask
 
+  // register map checks, from the reset values on, before a run loads its state
+
+  localparam logic [63:0] FILL_PATTERN = 64'h0123_4567_89AB_CDEF;
+  localparam int SWEEP_CYCLES = 262;
+  localparam int CUT_STEPS = 9;
+  localparam real CUT_STEP_NS = 4.7;
+
+  function automatic bit listed(logic [15:0] address);
+    logic [7:0] register;
+    register = address[7:0];
+    if (address[15:8] == 8'h00)
+      return register <= 8'h05 || (register >= 8'h10 && register <= 8'h13) || register[7:4] == 4'h2;
+    if (address[15:11] == 5'b00010 || address[15:8] == 8'h1F)
+      return register <= 8'h02 || (register >= 8'h10 && register <= 8'h12) || register[7:3] == 5'b00011;
+    return 0;
+  endfunction
+
+  function automatic logic [7:0] data_pattern(int index);
+    return 8'(8'h81 + 8'h13 * index);
+  endfunction
+
+  task automatic reset_value_checks(string what);
+    for (int address = 1; address <= 5; address++)
+      reg_expect(16'(address), 8'h00, 8'hFF, what);
+    for (int address = 16'h0010; address <= 16'h0013; address++)
+      reg_expect(16'(address), 8'h00, 8'hFF, what);
+    for (int i = 0; i < 16; i++)
+      reg_expect(16'(16'h0020 + i), 8'h00, 8'hFF, what);
+    for (int register = 0; register < 32; register++)
+      if (listed(partition_address(6, register)))
+        reg_expect(partition_address(6, register), 8'h00, 8'hFF, what);
+  endtask
+
+  // lane resets of different lanes 26 cycles apart, so that each fault restarts alignment by itself
+  bit [7:0] reset_request = 0;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_reset
+    initial forever begin
+      wait (reset_request[lane]);
+      lane_reset(lane, 0.5);
+      reset_request[lane] = 0;
+    end
+  end
+
+  task automatic lane_resets(int count);
+    for (int i = 0; i < count; i++) begin
+      wait (!reset_request[i % 8]);
+      reset_request[i % 8] = 1;
+      wait_core(26);
+    end
+    wait (reset_request == 0);
+    wait_core(70);
+  endtask
+
+  task automatic restart_checks(string what);
+    reg_write(16'h0004, 8'h5A);
+    reg_expect(16'h0004, 8'h00, 8'hFF, what);
+    lane_resets(1);
+    reg_expect(16'h0004, 8'h01, 8'hFF, $sformatf("%s after one restart", what));
+    lane_resets(65);
+    reg_expect(16'h0004, 8'h42, 8'hFF, $sformatf("%s after 66 restarts", what));
+    lane_resets(190);
+    reg_expect(16'h0004, 8'hFF, 8'hFF, $sformatf("%s after 256 restarts", what));
+    reg_expect(16'h0001, 8'h00, 8'hFF, $sformatf("%s after 256 restarts", what));
+  endtask
+
+  // the values written last stay for the alias checks, so that a decode fault reads nonzero
+  task automatic write_read_checks(string what);
+    logic [7:0] patterns [2] = '{8'hA5, 8'h5A};
+    foreach (patterns[i]) begin
+      reg_write(16'h0003, patterns[i]);
+      reg_write(16'h0010, ~patterns[i]);
+      reg_expect(16'h0003, patterns[i], 8'hFF, what);
+      reg_expect(16'h0010, ~patterns[i], 8'hFF, what);
+    end
+    reg_write(16'h0011, 8'hFE);
+    reg_expect(16'h0011, 8'h02, 8'hFF, what);
+    reg_write(16'h0011, 8'hFD);
+    reg_expect(16'h0011, 8'h01, 8'hFF, what);
+    for (int select = 1; select < 4; select++) begin
+      reg_write(16'h0012, 8'(select));
+      reg_expect(16'h0012, 8'(select), 8'hFF, what);
+    end
+    reg_write(16'h0012, 8'hFC);
+    reg_expect(16'h0012, 8'h00, 8'hFF, what);
+    reg_write(16'h0012, 8'hFF);
+    reg_expect(16'h0012, 8'h03, 8'hFF, what);
+    reg_write(16'h0005, 8'h01);
+    for (int i = 0; i < 16; i++)
+      reg_write(16'(16'h0020 + i), data_pattern(i));
+    for (int i = 0; i < 16; i++)
+      reg_expect(16'(16'h0020 + i), data_pattern(i), 8'hFF, what);
+    monitor_channel_cached = -1;
+    monitor_select_cached = -1;
+  endtask
+
+  // unlisted addresses one bit away from a top register read 0x00, and writes there change nothing
+  task automatic alias_checks(string what);
+    logic [15:0] registers [12] = '{16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h0005,
+                                    16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0020, 16'h002F};
+    bit done [logic [15:0]];
+    logic [15:0] other;
+    foreach (registers[i])
+      for (int b = 0; b < 16; b++) begin
+        other = registers[i] ^ (16'h0001 << b);
+        if ((b < 8 || registers[i] == 16'h0000) && !listed(other) && !done.exists(other)) begin
+          done[other] = 1;
+          reg_expect(other, 8'h00, 8'hFF, what);
+        end
+      end
+    for (int register = 3; register <= 4; register++)
+      for (int b = 0; b < 8; b++) begin
+        other = 16'(register) ^ (16'h0001 << b);
+        if (!listed(other))
+          reg_write(other, 8'hFF);
+      end
+    reg_expect(16'h0003, 8'h5A, 8'hFF, what);
+    reg_expect(16'h0004, 8'hFF, 8'hFF, what);
+  endtask
+
+  // STATUS reads 0x00 here, and the written bits of the partition's STATUS are its bits that are not W1C
+  task automatic read_only_checks(string what);
+    logic [7:0] held;
+    logic [7:0] status;
+    reg_write(16'h0000, 8'hFF);
+    reg_expect(16'h0000, 8'h68, 8'hFF, what);
+    reg_read(16'h0002, held);
+    reg_write(16'h0002, ~held);
+    reg_expect(16'h0002, held, 8'hFF, what);
+    reg_write(16'h0001, 8'hF5);
+    reg_expect(16'h0001, 8'h00, 8'hFF, what);
+    reg_read(partition_address(6, 0), status);
+    reg_write(partition_address(6, 0), ~status & 8'hE9);
+    reg_expect(partition_address(6, 0), status, 8'hFF, what);
+    reg_write(16'h0004, 8'hFF);
+    reg_expect(16'h0004, 8'h00, 8'hFF, what);
+  endtask
+
+  // values other than 1 and 2 leave the buffer and the entry alone, and the swept entry reads zero
+  task automatic command_value_checks(string what);
+    logic [7:0] values [6] = '{8'h00, 8'h03, 8'h80, 8'h81, 8'h82, 8'hFF};
+    foreach (values[i])
+      reg_write(16'h0013, values[i]);
+    reg_expect(16'h0013, 8'h00, 8'hFF, what);
+    for (int i = 0; i < 16; i += 5)
+      reg_expect(16'(16'h0020 + i), data_pattern(i), 8'hFF, what);
+    reg_write(16'h0013, 8'h01);
+    reg_expect(16'h0013, 8'h00, 8'hFF, what);
+    for (int i = 0; i < 16; i += 5)
+      reg_expect(16'(16'h0020 + i), 8'h00, 8'hFF, what);
+  endtask
+
+  // channel 768 would be entry 256 of bank 0, so a command let through there
+  // would reach channel 0's entry in a macro of 256 entries
+  task automatic channel_range_checks(string what);
+    for (int i = 0; i < 16; i += 5)
+      reg_write(16'(16'h0020 + i), data_pattern(i));
+    reg_write(16'h0010, 8'h00);
+    reg_write(16'h0011, 8'h03);
+    reg_write(16'h0013, 8'h01);
+    for (int i = 0; i < 16; i += 5)
+      reg_expect(16'(16'h0020 + i), data_pattern(i), 8'hFF, what);
+    reg_write(16'h0013, 8'h02);
+    reg_expect(16'h0013, 8'h00, 8'hFF, what);
+    reg_write(16'h0011, 8'h00);
+    reg_write(16'h0013, 8'h01);
+    for (int i = 0; i < 16; i += 5)
+      reg_expect(16'(16'h0020 + i), 8'h00, 8'hFF, what);
+  endtask
+
+  // a fill of 128 entries outlasts the ring's round trip, so the writes after it wait for it
+  task automatic pointer_wait_checks(int lane, string what);
+    for (int i = 0; i < 8; i++)
+      reg_write(partition_address(lane, 8'h18 + i), FILL_PATTERN[8 * i +: 8]);
+    reg_write(partition_address(lane, 8'h10), 8'd0);
+    reg_write(partition_address(lane, 8'h12), 8'd127);
+    reg_write(partition_address(lane, 8'h11), 8'h03);
+    reg_write(partition_address(lane, 8'h18), 8'h5A);
+    reg_write(partition_address(lane, 8'h10), 8'd100);
+    reg_expect(partition_address(lane, 8'h18), 8'h5A, 8'hFF, what);
+    reg_expect(partition_address(lane, 8'h10), 8'd100, 8'hFF, what);
+    reg_expect(partition_address(lane, 8'h12), 8'd127, 8'hFF, what);
+    reg_expect(partition_address(lane, 8'h11), 8'h00, 8'hFF, what);
+    pointer_expect(lane, 0, FILL_PATTERN, 64'hFF00_0000_0000_00FF, what);
+    pointer_expect(lane, 127, FILL_PATTERN, '1, what);
+    pointer_buffer_known[lane] = 0;
+  endtask
+
+  // a core reset that meets a write on its way through the node: busy, or the normal answer
+  // when the write ended first, and the first access after the sweep is executed
+  task automatic cut_access_checks(string what);
+    logic [7:0] answer;
+    logic [7:0] data;
+    bit busy;
+    bit ok;
+    int cut;
+    cut = 0;
+    for (int step = 0; step < CUT_STEPS; step++) begin
+      fork
+        begin
+          u_ring.access(1, 16'h0003, 8'h3C, answer, busy, ok);
+          if (!ok)
+            fail($sformatf("%s: no answer to a write that a core reset met", what));
+          else if (busy)
+            cut++;
+        end
+        begin
+          @(posedge ring_clk iff ring_in[7]);
+          #(CUT_STEP_NS * step);
+          core_reset(phase(step));
+        end
+      join
+      wait_core(SWEEP_CYCLES);
+      repeat (4) @(posedge ring_clk);
+      u_ring.access(0, 16'h0003, 8'h00, data, busy, ok);
+      if (!ok || busy)
+        fail($sformatf("%s: the first read after the sweep, %0.1f ns into the write, was %s", what,
+                       CUT_STEP_NS * step, ok ? "answered busy" : "not answered"));
+      else if (data !== 8'h00)
+        fail($sformatf("%s: EXPECTED_C2 read %02h after the core reset", what, data));
+    end
+    note($sformatf("%s: %0d of %0d writes answered busy", what, cut, CUT_STEPS));
+    if (cut == 0)
+      fail($sformatf("%s: the core reset cut no write", what));
+  endtask
+
+  task automatic register_map_checks(string what);
+    wait_ready(what);
+    reset_value_checks($sformatf("%s reset value", what));
+    restart_checks($sformatf("%s restart count", what));
+    write_read_checks($sformatf("%s read-back", what));
+    alias_checks($sformatf("%s unlisted address", what));
+    read_only_checks($sformatf("%s read-only register", what));
+    command_value_checks($sformatf("%s monitor command value", what));
+    channel_range_checks($sformatf("%s monitor channel above 767", what));
+    pointer_wait_checks(2, $sformatf("%s pointer access during a fill", what));
+    cut_access_checks($sformatf("%s core reset during an access", what));
+    wait_ready(what);
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -941,7 +1305,7 @@ module hpt_tb;
     logic [7:0] broadcast;
     logic [127:0] value;
     int channel;
-    bring_up("regaccess");
+    bring_up("regaccess", 1);
     u_ring.forward_check(5'd3, 16'h1234, 8'hA5);
     u_ring.forward_check(5'd1, 16'h0000, 8'h00);
     reg_read(16'h1000, data);
@@ -957,7 +1321,7 @@ module hpt_tb;
       wait_position(monitor_either[i].frame, monitor_either[i].row,
                     monitor_either[i].column * 96 + local_of(channel) - 40 + 20 * i, "regaccess");
       reg_write(16'h0013, 8'h01);
-      monitor_wait();
+      reg_expect(16'h0013, 8'h00, 8'hFF, "regaccess: command status after its answer");
       monitor_fetch(monitor_bytes(monitor_either[i].select), value);
       if (value !== monitor_either[i].value && value !== monitor_either[i].other)
         fail($sformatf("regaccess: monitor read of channel %0d during its event gave %032h, expected %032h or %032h",
@@ -985,6 +1349,121 @@ module hpt_tb;
       pointer_buffer_known[pointer_writes[i].lane] = 0;
     end
     readbacks("regaccess");
+  endtask
+
+  // PM_CONTROL keeps bit 0 and reads 0 in bits 7:1; the setup has written 0x01
+  task automatic pm_control_checks(string what);
+    logic [7:0] label;
+    reg_expect(16'h0005, 8'h01, 8'hFF, what);
+    reg_read(16'h0003, label);
+    reg_write(16'h0005, 8'hFF);
+    reg_expect(16'h0005, 8'h01, 8'hFF, what);
+    reg_write(16'h0005, 8'hFE);
+    reg_expect(16'h0005, 8'h00, 8'hFF, what);
+    reg_write(16'h0005, 8'h01);
+    reg_expect(16'h0005, 8'h01, 8'hFF, what);
+    reg_write(16'h0005, 8'h00);
+    reg_expect(16'h0005, 8'h00, 8'hFF, what);
+    reg_expect(16'h0003, label, 8'hFF, what);
+    reg_expect(16'h0006, 8'h00, 8'hFF, what);
+    reg_write(16'h0005, 8'h01);
+    reg_expect(16'h0005, 8'h01, 8'hFF, what);
+  endtask
+
+  task automatic run_block_count();
+    bring_up("block_count");
+    align(1, "block_count");
+    readbacks("block_count");
+  endtask
+
+  // the write of PM_CONTROL in traffic, with the lane positions at its request and its answer
+  task automatic write_mode(string what);
+    logic [7:0] answer;
+    bit busy;
+    bit ok;
+    u_ring.access(1, 16'h0005, mode_value, answer, busy, ok);
+    if (!ok || busy) begin
+      fail($sformatf("%s: the write of PM_CONTROL in traffic was %s", what, ok ? "answered busy" : "not answered"));
+      return;
+    end
+    mode_request_bits = u_ring.request_bits;
+    mode_answer_bits = u_ring.answer_bits;
+    mode_written = 1;
+    note($sformatf("%s: PM_CONTROL written at mapper frame %0d row %0d byte %0d, answered %0.0f core cycles after its request",
+                   what, map_frame, map_row, map_j, (u_ring.answer_time - u_ring.request_time) / core_period));
+  endtask
+
+  task automatic run_mode_change();
+    bring_up("mode_change");
+    if (!mode_write_set)
+      fail("mode_change: the case has no write of PM_CONTROL");
+    align(1, "mode_change");
+    wait_position(mode_frame, mode_row, mode_j, "mode_change");
+    write_mode("mode_change");
+    readbacks("mode_change");
+    foreach (mode_bytes[i])
+      void'(placed_zone(mode_bytes[i].channel, mode_bytes[i].lane, mode_bytes[i].index, mode_bytes[i].zone,
+                        "mode_change"));
+    $display("mode_change: B3 and G1 bytes %0d before the window, %0d inside it, %0d after the answer",
+             zone_count[ZONE_OLD], zone_count[ZONE_INSIDE], zone_count[ZONE_NEW]);
+    if (zone_count[ZONE_OLD] == 0 || zone_count[ZONE_INSIDE] == 0 || zone_count[ZONE_NEW] == 0)
+      fail("mode_change: a zone of the window has no byte");
+  endtask
+
+  function automatic bit position_before(int frame, int row, int j, int other_frame, int other_row, int other_j);
+    if (frame != other_frame)
+      return frame < other_frame;
+    if (row != other_row)
+      return row < other_row;
+    return j < other_j;
+  endfunction
+
+  task automatic run_block_reset();
+    logic [7:0] answer;
+    bit busy;
+    bit ok;
+    monitor_t check;
+    bring_up("block_reset");
+    if (!core_reset_set)
+      fail("block_reset: the case has no core reset");
+    pm_control_checks("block_reset");
+    align(1, "block_reset");
+
+    // counts in block mode, read before the core reset
+    while (monitor_checks.size() > 0
+           && position_before(monitor_checks[0].at_frame, monitor_checks[0].at_row, monitor_checks[0].at_j,
+                              core_reset_frame, core_reset_row, core_reset_j)) begin
+      check = monitor_checks.pop_front();
+      if (!mapper_reached(check.at_frame, check.at_row, check.at_j)) begin
+        wait_position(check.at_frame, check.at_row, check.at_j, "block_reset");
+        wait_core(DRAIN_CYCLES);
+      end
+      monitor_expect(check, "block_reset before the core reset");
+    end
+
+    // a core reset in block mode, and a write of PM_CONTROL in the sweep after it
+    wait_position(core_reset_frame, core_reset_row, core_reset_j, "block_reset");
+    fork
+      core_reset(0.5);
+      begin
+        wait_core(30);
+        quiet = 1;
+      end
+    join
+    wait_core(100);
+    u_ring.access(1, 16'h0005, 8'h01, answer, busy, ok);
+    if (!ok || !busy)
+      fail("block_reset: a write of PM_CONTROL during the sweep was not answered busy");
+    wait_ready("block_reset after the core reset");
+    reg_expect(16'h0005, 8'h00, 8'hFF, "block_reset after the core reset");
+    load_state();
+    restart_lanes(0.5);
+    quiet = 0;
+    start_streams(restart_frame, PREROLL_BYTES);
+    wait_alignment(restart_frame, "block_reset after the core reset");
+    wait_core(50);
+    clear_sticky();
+    readbacks("block_reset");
   endtask
 
   task automatic wait_alarm(string what);
@@ -1265,7 +1744,8 @@ module hpt_tb;
     load_case(case_file);
     build_b3();
     load_actions(case_file);
-    limit = (test_name == "b3" || test_name == "framing") ? 400000.0 : 200000.0;
+    limit = (test_name == "b3" || test_name == "framing" || test_name == "block_count" || test_name == "mode_change"
+             || test_name == "block_reset") ? 400000.0 : 200000.0;
     fork
       begin
         #(limit);
@@ -1282,6 +1762,9 @@ module hpt_tb;
       "skew": run_skew();
       "reset": run_reset();
       "framing": run_framing();
+      "block_count": run_block_count();
+      "mode_change": run_mode_change();
+      "block_reset": run_block_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycles);

@@ -21,11 +21,21 @@ module ring_host (
   longint frame_cycle = 0;
   int accesses = 0;
 
+  // lane stream positions when the last request header went out and the last answer ended
+  longint request_bits [8];
+  longint answer_bits [8];
+  realtime request_time = 0;
+  realtime answer_time = 0;
+
   initial ring_in = 8'h00;
 
   always @(posedge ring_clk) begin
     cycle <= cycle + 1;
     if (send_queue.size() > 0) begin
+      if (send_queue.size() % 4 == 0) begin
+        request_bits = lane_bit;
+        request_time = $realtime;
+      end
       ring_in <= send_queue.pop_front();
       sent_cycle.push_back(cycle);
     end else begin
@@ -44,6 +54,8 @@ module ring_host (
       frame_bytes[frame_count] = ring_out;
       frame_count++;
       if (frame_count == 4) begin
+        answer_bits = lane_bit;
+        answer_time = $realtime;
         received.push_back({frame_bytes[0], frame_bytes[1], frame_bytes[2], frame_bytes[3]});
         received_cycle.push_back(frame_cycle);
         frame_count = 0;
@@ -74,6 +86,8 @@ module ring_host (
     flush();
     if (now && send_queue.size() == 0) begin
       ring_in = {2'b10, write, 5'd0};
+      request_bits = lane_bit;
+      request_time = $realtime;
       send_queue.push_back(address[15:8]);
       send_queue.push_back(address[7:0]);
       send_queue.push_back(data);

@@ -6,6 +6,7 @@ module monitor_bank (
   input  logic         sweep_active,
   input  logic [7:0]   sweep_address,
   input  logic [7:0]   expected_c2,
+  input  logic         block_count,
 
   input  logic         event_valid,
   input  logic [2:0]   event_operation,
@@ -317,20 +318,26 @@ module monitor_bank (
 
   // increments are prepared a cycle early, while the memories are read
   logic [3:0] b3_amount_q;
+  logic       b3_block_q;
+  logic [3:0] b3_amount;
   logic [3:0] rei_amount_q;
   logic       increment_q;
   logic       decrement_q;
 
   assign remote_errors = stage1_data_q[7:4] > 4'd8 ? 4'd0 : stage1_data_q[7:4];
 
+  // the amount register shares its flops with stage2_data_q and the pointer bits, so the block count
+  // keeps the mode in a flop of its own and selects at the adder
   always_ff @(posedge clock) begin
     b3_amount_q <= stage1_data_q[3:0];
-    rei_amount_q <= remote_errors;
+    b3_block_q <= block_count;
+    rei_amount_q <= block_count ? {3'd0, remote_errors != 4'd0} : remote_errors;
     increment_q <= stage1_data_q[2];
     decrement_q <= stage1_data_q[3];
   end
 
-  assign b3_errors = saturating_add(read_counters_q[15:0], b3_amount_q);
+  assign b3_amount = b3_block_q ? {3'd0, b3_amount_q != 4'd0} : b3_amount_q;
+  assign b3_errors = saturating_add(read_counters_q[15:0], b3_amount);
   assign rei_count = saturating_add(read_counters_q[31:16], rei_amount_q);
   assign increments = saturating_add(read_counters_q[47:32], {3'd0, increment_q});
   assign decrements = saturating_add(read_counters_q[63:48], {3'd0, decrement_q});

@@ -3,6 +3,7 @@ module path_monitor (
   input  logic            reset_n,
   input  logic            test_mode,
   input  logic [7:0]      expected_c2,
+  input  logic            block_count,
 
   input  logic [7:0]      ev_valid,
   input  logic [7:0][2:0] ev_type,
@@ -200,6 +201,7 @@ module path_monitor (
       .sweep_active      (sweep_active_q),
       .sweep_address     (sweep_address_q),
       .expected_c2       (expected_c2),
+      .block_count       (block_count),
       .event_valid       (offer_valid[bank]),
       .event_operation   (offer_operation[bank]),
       .event_entry       (offer_entry[bank]),

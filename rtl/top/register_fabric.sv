@@ -24,6 +24,7 @@ module register_fabric (
   input  logic [7:0]      held_lanes,
   input  logic            restart,
   output logic [7:0]      expected_c2,
+  output logic            block_count,
 
   input  logic            sweep_busy,
   output logic            access_start,
@@ -125,6 +126,7 @@ module register_fabric (
   logic       lost_sticky_q;
   logic [7:0] expected_c2_q;
   logic [7:0] restart_count_q;
+  logic       block_count_q;
   logic [9:0] channel_q;
   logic [1:0] select_q;
   logic       top_write;
@@ -139,6 +141,7 @@ module register_fabric (
       8'h02: top_rdata = held_lanes;
       8'h03: top_rdata = expected_c2_q;
       8'h04: top_rdata = restart_count_q;
+      8'h05: top_rdata = {7'd0, block_count_q};
       8'h10: top_rdata = channel_q[7:0];
       8'h11: top_rdata = {6'd0, channel_q[9:8]};
       8'h12: top_rdata = {6'd0, select_q};
@@ -158,6 +161,7 @@ module register_fabric (
       lost_sticky_q <= 1'b0;
       expected_c2_q <= '0;
       restart_count_q <= '0;
+      block_count_q <= 1'b0;
       channel_q <= '0;
       select_q <= '0;
     end
@@ -186,6 +190,9 @@ module register_fabric (
       if (top_write && address_q[7:0] == 8'h03) begin
         expected_c2_q <= wdata_q;
       end
+      if (top_write && address_q[7:0] == 8'h05) begin
+        block_count_q <= wdata_q[0];
+      end
       if (top_write && address_q[7:0] == 8'h10) begin
         channel_q[7:0] <= wdata_q;
       end
@@ -199,6 +206,7 @@ module register_fabric (
   end
 
   assign expected_c2 = expected_c2_q;
+  assign block_count = block_count_q;
   assign access_channel = channel_q;
   assign access_select = select_q;
 
