@@ -104,13 +104,27 @@ module framer (
     a1_last_q <= a1_hit_q;
   end
 
+  // the history and hit registers have no reset, so a match waits until they hold four words taken after it
+  logic [2:0] words_taken_q;
+  logic       history_ready;
+
+  assign history_ready = words_taken_q[2];
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_reset_n) begin
+      words_taken_q <= 3'd0;
+    end else if (!history_ready) begin
+      words_taken_q <= words_taken_q + 3'd1;
+    end
+  end
+
   // the last A1 word followed by the first A2 word
   logic [15:0] pattern;
   logic        match_any;
   logic [3:0]  match_offset;
 
   assign pattern = a1_last_q & a2_hit_q;
-  assign match_any = |pattern;
+  assign match_any = history_ready & (|pattern);
 
   always_comb begin
     match_offset = 4'd0;

@@ -55,7 +55,8 @@ module spe_marker (
     endcase
   end
 
-  assign position = row_start + {3'd0, stream_column};
+  // after a decrement the H3 byte is the SPE byte before position 0
+  assign position = (stream_row == 4'd3) & (stream_column == 7'd2) ? 10'd782 : row_start + {3'd0, stream_column};
 
   logic        address_restart_q;
   logic        address_payload_q;
@@ -131,9 +132,9 @@ module spe_marker (
       mark_restart <= read_restart_q;
       mark_norm <= read_valid & norm;
       mark_spe <= spe;
-      mark_j1 <= payload_spe & row_hit[0];
+      mark_j1 <= spe & row_hit[0];
       mark_ais <= read_valid & ~norm & read_payload_q;
-      mark_poh <= {9{payload_spe}} & row_hit;
+      mark_poh <= {9{spe}} & row_hit;
     end
   end
 
