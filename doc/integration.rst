@@ -58,6 +58,8 @@ The west and east edges carry no pins.
 
 Release 1.0 (commit c085eb6) is signed off: ``make signoff`` from a clean
 checkout of that commit passed at both levels, with every own check.
+Release 1.2 lays out both levels from the RTL, which holds block error
+counting in the top.
 The open items are listed at the end of these notes.
 
 Measured figures
@@ -245,6 +247,8 @@ Clocks
      - ring node
 
 The ten clocks are asynchronous to each other.
+The eight lane clocks carry one line and share its frequency, within 20 ppm
+of 311.04 MHz.
 Hold uncertainty is 10 ps on all clocks.
 In scan shift all clocks run at 100 MHz.
 

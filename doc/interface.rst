@@ -361,6 +361,9 @@ answered.
 A request that arrives while a response is still waiting to go out is
 executed and answered after that response when the core side can take it at
 once, and otherwise it is neither executed nor answered.
+A request that arrives while this node's access is still executing is
+answered busy, executed and answered after that access's answer, or neither
+executed nor answered, and which of them is free.
 
 Register map
 ============
@@ -420,8 +423,8 @@ Top registers
      - PM_CONTROL
      - RW
      - 0x00
-     - bit 0 ``BLOCK_COUNT``: 0 counts bit errors, 1 counts errored blocks
-       (release 1.1). Bits 7:1 read 0.
+     - bit 0 ``BLOCK_COUNT``: 0 counts bit errors, 1 counts errored blocks.
+       Bits 7:1 read 0.
 
 Alignment lost is set when alignment is dropped after it was declared.
 The skew alarm is set when the alignment control restarts alignment because
@@ -447,8 +450,10 @@ restarts alignment again with the skew alarm.
 With no frames on any lane a lane reset therefore adds 1 to the count.
 In traffic it adds 1 more for each of those skew-alarm restarts, so the
 number depends on the phase of the other lanes' frames.
-A lane reset that is still asserted when a core reset ends is counted once
-after it.
+A lane reset released less than one ``lane_clk`` cycle before ``core_rst_n``
+rises, or later, is counted once after the core reset, and one released four
+or more ``lane_clk`` cycles before it is not counted.
+In between either count is allowed.
 
 Monitor access
 --------------
@@ -609,6 +614,10 @@ LOP with every other field 0.
 The sweep writes all 128 entries.
 A state field of 3 acts as LOP in the interpreter, gives path AIS marks, and
 is reported as 3 in pointer events.
+A change of the state field from 3 to LOP is a state change and sends a
+pointer event.
+The host writes field values only within their stated ranges, and what
+follows from other values is free.
 
 Events
 ======
@@ -706,6 +715,8 @@ the newest J1 byte is in bits 127:120 and the oldest in bits 7:0.
 Every counter saturates at 0xFFFF.
 The sweep writes every monitor entry to zero, so LOP-P and AIS-P are 0 until
 the channel's first pointer event.
+The host writes field values only within their stated ranges, and what
+follows from other values is free.
 
 Event processing
 ----------------
@@ -826,8 +837,8 @@ processed.
 Counting mode
 -------------
 
-``BLOCK_COUNT`` (PM_CONTROL bit 0, release 1.1) selects what a B3 or G1
-event adds to its counter.
+``BLOCK_COUNT`` (PM_CONTROL bit 0) selects what a B3 or G1 event adds to its
+counter.
 Every other field and counter, and the saturation at 0xFFFF, are the same in
 both modes.
 A change of the bit does not alter a counter's value.
@@ -887,7 +898,11 @@ After a reset
    * - lane *N*
      - ``lane_dataN`` is ignored while ``lane_rst_nN`` is low and for the
        three ``lane_clkN`` cycles of its synchronizer after it rises. The
-       framer then searches from the first word taken.
+       framer then searches from the first word taken. Its first match uses
+       only words sampled from the fourth rising edge of ``lane_clkN`` after
+       the release on, edge 0 being the last edge that samples the reset low,
+       so no pattern is taken from words of the reset or synchronizer
+       cycles.
    * - core
      - No lane data is taken during the reset and the reset handshake.
        ``map_valid``, ``ev_valid`` and ``reg_ready`` are 0. Every ring access

@@ -317,15 +317,16 @@ The events act as follows.
      - action
    * - AIS_ind
      - The AIS count is incremented, saturating at 3. At 3 the state becomes
-       AIS, from NORM or LOP. The invalid count and the candidate are left as
-       they are.
+       AIS, from NORM or LOP. The invalid count, the candidate and the
+       candidate count are left as they are.
    * - NDF_enable
      - In NORM or AIS, the pointer takes the value, the state becomes NORM,
        the total NDF count is incremented, and the invalid count, the
        candidate and the candidate count are cleared. The consecutive NDF
        count is incremented, saturating at 8. The eighth in a row still loads
        the pointer and counts in the total, but the state becomes LOP. In LOP
-       the event is treated as inv_point.
+       the event is treated as inv_point, which also clears the consecutive
+       NDF count.
    * - norm_point
      - Clears the invalid count and the candidate count.
    * - inc_ind
@@ -378,8 +379,11 @@ For a byte of a channel in state NORM with pointer *P* and justification *J*:
   on every other transport overhead byte.
 - ``j1`` is 1 when ``spe`` is 1 and the position equals *P*.
 - The byte is on path overhead row *k* (0 to 8) when ``spe`` is 1 and
-  (position − *P*) mod 783 equals 87\ *k*. The H3 byte of a decrement frame
-  has no position, so it is never J1 or path overhead.
+  (position − *P*) mod 783 equals 87\ *k*.
+- After a decrement the H3 byte carries SPE data and is the byte before
+  position 0 (position 782), so it is J1 when the old pointer was 0 and the
+  path overhead byte of row 9 − *k* when it was 87\ *k*. Its marks and its
+  J1, B3, C2 or G1 event follow as for any other byte.
 - ``ais`` is 0.
 
 For a channel in AIS or LOP, ``spe`` and ``j1`` are 0, and ``ais`` is 1 on
@@ -492,18 +496,24 @@ A fault restarts alignment while searching as well as when aligned.
 While searching, the control also restarts alignment and raises the skew
 alarm when the first lane has held its reference for 61 core cycles and not
 every lane holds its own.
-The limit is (``DESKEW_DEPTH`` + 4) × 1.708 cycles, rounded down, which is the
-time in which the earliest lane receives the room of its deskew and elastic
-buffer less 12 bytes.
+The limit is (``DESKEW_DEPTH`` + 4) × 1.708 cycles, rounded down (35.7 lane
+bytes), which is the time in which the first lane held receives the room of
+its deskew and elastic buffer less 12 bytes.
 Those 12 bytes are kept for the reference word, the loop, the synchronizer
 phase and the restart, so the alarm always comes before a buffer overflows.
 
-Skew is counted in lane bytes from the earliest lane's reference to the
-latest one's.
-A skew of up to 34 bytes aligns without an alarm, and a skew of 36 bytes or
+Skew is counted in lane bytes (1.6075 ns) between the ``lane_clk`` edges at
+which the lanes' reference bytes are complete on ``lane_data``.
+A skew of up to 33 bytes aligns without an alarm, and a skew of 39 bytes or
 more always restarts alignment with the skew alarm, without an overflow or
 underflow.
-At 35 bytes either outcome is allowed, depending on the phases of the clocks.
+Between them either outcome is allowed, depending on the lanes' bit offsets
+and the phases of the clocks.
+The band lies around the limit of 35.7 bytes because the control sees each
+reference later than the ports do, by an amount that differs between lanes.
+The framer gives a lane at bit offset 0 its reference word one ``lane_clk``
+cycle (2 bytes) later than a lane at any other offset, and the elastic
+buffer's crossing adds up to one core cycle of synchronizer phase.
 
 A restart makes every partition drop its held reference, empty its deskew and
 elastic buffer and search for the next reference, so the lanes align on the
@@ -577,6 +587,8 @@ Clocks and modes
 
 Hold uncertainty is 10 ps on every clock.
 All ten clocks are asynchronous to each other.
+The eight lane clocks carry one line and share its frequency, within 20 ppm
+of 311.04 MHz.
 The partition's clock ports are ``core_clk`` and ``lane_clk``.
 
 There are two modes, ``func`` and ``shift``.
@@ -1082,9 +1094,10 @@ The alignment loop is six core cycles: the partition's status register, one
 central-channel register, the control's input register, its advance register,
 one central-channel register (one copy for each partition) and the partition's
 input register.
-At 24 bytes of skew the earliest lane holds its frame word, 12 more words,
-2 or 3 words that arrive during the loop, and up to one word of synchronizer
-phase: 30 to 34 bytes.
+At 24 bytes of skew the first lane held buffers its frame word, 11 to 13
+more words (a lane at bit offset 0 takes its reference one word later), 2 or 3
+words that arrive during the loop, and up to one word of synchronizer phase:
+28 to 36 bytes.
 The deskew takes a word only when it has room, so the part above 32 bytes
 waits in the elastic buffer, whose 16 bytes leave at least 3 words spare.
 The skew alarm is set from the combined room of the deskew and the spare
@@ -1139,7 +1152,7 @@ Sizes and margins
    * - ``core_clk`` insertion
      - 530 ps budget against 595 ps
    * - deskew need at 24 bytes of skew
-     - 30 to 34 bytes against 32 bytes of deskew and 6 spare bytes of
+     - 28 to 36 bytes against 32 bytes of deskew and 6 spare bytes of
        elastic buffer
    * - events
      - J1, B3, C2 and G1 of 768 channels, with pointer events, about 3,100 a
@@ -1259,7 +1272,7 @@ Neither unit is reduced, and no logic is added.
 At 16 bytes the deskew takes 492 gates and 166 flops
 (``make unit-cells DESKEW_DEPTH=16``), which saves 445 gates, 1.8% of the
 partition and about 3,600 in eight partitions.
-The depth cannot be lowered, because 30 to 34 bytes are needed at 24 bytes
+The depth cannot be lowered, because up to 36 bytes are needed at 24 bytes
 of lane-to-lane skew (`Timing budgets`_), and a deskew of 16 or 24 bytes
 would fail the exit test.
 It stays at 32 bytes.
@@ -1267,13 +1280,18 @@ It stays at 32 bytes.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 559074f, whose last change holds the elastic
+The RTL was frozen at commit 559074f, whose last change holds the elastic
 buffer's handshake at its request during a core reset (review row T2).
 A later RTL change needs a reason from a report, a review or a failing test,
 and is recorded with it in runs/.
+Since the freeze the RTL has taken block error counting in the top (commit
+0eef7e2) and two mends in the partition (commit bf2ec66): the H3 byte of a
+decrement frame is marked as position 782, and the framer takes no match
+from words of its lane reset or synchronizer cycles.
+Both are recorded in ``runs/2026-12-27-release-1.2.rst``.
 
-Block error counting (release 1.1)
-==================================
+Block error counting
+====================
 
 Path performance monitoring can count errored blocks in place of bit errors.
 With ``BLOCK_COUNT`` (PM_CONTROL bit 0) at 1, a B3 event adds 1 to the B3
@@ -1282,111 +1300,12 @@ when G1 bits 7:4 are 1 to 8.
 The register, the counts and the rule for a mode change in traffic are
 given in the interface specification.
 
-The change sits in the top alone, in the register fabric and the three
+The function sits in the top alone, in the register fabric and the three
 monitor banks.
-The partition, its views and its sign-off are those of release 1.0.1.
-
-Placement against the released netlist
---------------------------------------
-
-The top's flat synthesis merges registers that load the same value.
-In each bank ``b3_amount_q`` takes the same bits as ``stage2_data_q[3:0]``,
-``increment_q`` and ``decrement_q``, so the four share one set of flops,
-and logic in front of them would also change the C2, J1, G1 and pointer
-paths (review row E1).
-B3 block mode therefore keeps the mode in a register of its own,
-``b3_block_q``, loaded from ``BLOCK_COUNT`` beside the amount and selected
-at the adder input.
-``rei_amount_q`` has an input of its own and takes the selection in front of
-it.
 An event counts by the value that ``BLOCK_COUNT`` holds in the cycle in which
-its bank loads its amount.
-The three banks' ``b3_block_q`` have the same input, and synthesis merges
-them into one flop, so the change adds two registers: ``block_count_q`` in
-the register fabric and one ``b3_block_q``.
+its bank loads the event's amount.
 
-ECO
----
-
-The RTL, model and testbench changes are one patch in ``eco/``, which make
-applies to a copy of the sources.
-The released RTL and flow stay as they are, so make still builds release
-1.0.1.
-The ECO stage starts from the released top's final database:
-
-1. The patched top is synthesized by the released flow.
-2. Every register that the released netlist lacks is new, and every
-   register whose fan-in cone reaches a new register is changed. Their
-   cones are copied from the patched netlist into the database, with
-   register names matched, and each changed register's D input moves to its
-   new cone. No other register, memory, partition or port input changes,
-   which the stage checks. The cones of the trace CRC registers
-   (``crc_q``) are copied as well, although their function is unchanged:
-   resynthesis gives their 128-bit XOR trees another structure, and the
-   equivalence of the ECO netlist with the patched netlist is undecided on
-   two different parity trees (20 of 3,369 registers in the first pass).
-3. Released gates left without a load are removed.
-4. The new cells are placed at the mean of the cells they connect to, then
-   moved in twenty rounds to the mean of every cell they connect to, new
-   cells included, so that a chain of new cells lies between its released
-   ends. They are legalized with every released cell fixed. Each new
-   register joins the clock leaf net of the nearest ``core_clk`` register
-   and stands in that register's scan chain just ahead of it.
-5. Setup, hold and slew are repaired with margins of 5 ps, under the
-   released top's own slack. The repairs see every wire estimated from the
-   placement, since the released extraction has no wire for a new net, and
-   they hold every released cell and every released net that no new cell
-   reaches, so that only the patch changes.
-6. The wires of every net whose pins changed or were added are taken up
-   (review row E3), and with them every other wire, while the global
-   router's guides are kept. The detailed router then starts as in the
-   released flow. An incremental route on the released wires stopped four
-   times with DRT-1231 on released nets that the patch does not touch,
-   with the same access points on their pins as in the released route.
-7. The patch is repaired again on its routed and extracted wires, with a
-   setup margin of 15 ps (the released ECO stage's) and the hold margin of
-   5 ps, again holding every released cell but the registers, which stay
-   free so that a buffer can stand in front of a changed register's input,
-   and are never resized. The placement estimates had left the new cones'
-   slowest paths 55 ps short. A released driver whose net the patch loaded
-   past the 300 ps slew target keeps its released loads and the patch's
-   loads go behind a buffer of their own. The nets that these repairs
-   change are routed again on the wires of step 6.
-8. A driver whose net still reaches the slew target takes the SLVT flavour
-   of its cell in place, with no change of placement or wires: the whole
-   reroute moved released nets up to 0.7 ps over the 320 ps limit. Fill and
-   GDS follow as in the released flow.
-
-.. list-table:: ECO bounds
-   :header-rows: 1
-   :widths: 26 52 22
-
-   * - quantity
-     - derivation
-     - bound
-   * - registers added
-     - ``block_count_q`` and one ``b3_block_q``
-     - 2
-   * - registers whose cones are copied
-     - ``counters_q[15:0]`` and ``rei_amount_q[3:0]`` of each bank and
-       ``answer_rdata_q[0]`` of the register fabric (61, changed), and the
-       21 ``crc_q`` of the banks (unchanged in function)
-     - 82
-   * - cells added
-     - 1,525 cells in those cones in the patched netlist, the two
-       registers, and up to 73 repair buffers (13 in the run of commit
-       280baa9, 1,540 in all)
-     - 1,600
-   * - cells removed
-     - 1,046 released gates whose only loads were the old cones
-     - 1,100
-   * - nets rerouted
-     - every signal and clock net of the top (23,436 in the router's count),
-       of which 2,047 have pins that changed or were added; sign-off counted
-       16,517 whose wires changed in the run of commit 280baa9
-     - 23,500
-   * - scan chains
-     - each new register joins one ``core_clk`` chain of at most 297 flops
-     - 400 flops a chain
-
-The bounds stand as goals in the ECO's sign-off configuration.
+Release 1.1 placed the function as an ECO on the routed top of release
+1.0.1, and that stage and its scripts (``eco/``, ``flow/eco_*.tcl``,
+``signoff/hpt_top_eco.toml``) run at commit 2df8a7e and are kept outside the
+build.
