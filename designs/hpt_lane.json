@@ -81,7 +81,9 @@
       "+test=skew",
       "+test=framing",
       "+test=reset +seed=1 +verilator+rand+reset+2",
-      "+test=reset +seed=2 +verilator+rand+reset+2"
+      "+test=reset +seed=2 +verilator+rand+reset+2",
+      "+test=h3_overhead",
+      "+test=framer_reset"
     ],
     "instance": "dut.u_lane0"
   },

@@ -1,5 +1,5 @@
 PYTHON ?= python3
-CASES := workload exit monitor b3 regaccess skew reset framing block_count mode_change block_reset
+CASES := workload exit monitor b3 regaccess skew reset framing block_count mode_change block_reset h3_overhead framer_reset
 
 all: $(CASES:%=../tests/cases/%.txt)
 

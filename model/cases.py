@@ -109,6 +109,7 @@ class Case:
         self.core_restart = None
         self.expect_mode = []
         self.mode_bytes = []
+        self.framer_resets = []
 
     def fill(self, target, first, last, entry):
         self.fills.append((target, first, last, entry.value()))
@@ -363,6 +364,8 @@ class Case:
                          % ((channel, before, after, mask) + at + until + (lane, index, zone)))
         for address, value, mask in self.expect_register:
             lines.append("expect_reg %04x %02x %02x" % (address, value, mask))
+        for reset in self.framer_resets:
+            lines.append("framer_reset %d %d %d %d %d %d %d" % reset)
         lines.append("end")
         with open(os.path.join(directory, self.name + ".txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -938,10 +941,132 @@ def block_reset_case():
     return case
 
 
+# path state bits of C2 (candidate, count, PLM-P, UNEQ-P) and of RDI (candidate, count, RDI-P)
+C2_FIELDS = ((1 << 13) - 1) << 8
+RDI_FIELDS = ((1 << 5) - 1) << 21
+
+
+def rotated(trace, turn):
+    return trace[turn:] + trace[:turn]
+
+
+def h3_overhead_case():
+    # decrements in frame 3 from pointers whose H3 byte then carries J1, B3, C2 or G1
+    delays = [20, 64, 5, 99, 42, 130, 77, 11]
+    phases = [900, 2500, 1300, 300, 2900, 1700, 100, 2200]
+    assert skew_bytes(lanes_for(delays, phases)) < 24
+    case = Case("h3_overhead", 4, lanes_for(delays, phases), [((1, 0, 1), (3,) + RUN_END)], (3, 4, 100))
+    case.freeze = (3, 4, 5500)
+    case.expected_c2 = 0x13
+    case.register_writes.append((0x0003, 0x13))
+    checks = []
+
+    # a quarter of every partition at each pointer, four channels of each decremented
+    groups = {0: 0, 696: 24, 609: 48, 522: 72}
+    for pointer, first in groups.items():
+        case.fill(BROADCAST, first, first + 23, PointerEntry(state=NORM, pointer=pointer))
+
+    def place(pointer, index, steady=False):
+        order = list(groups).index(pointer)
+        lane = (order + 2 * index + (1 if steady else 0)) % 8
+        channel = channel_of(lane, groups[pointer] + 5 * index + (3 if steady else 1))
+        if not steady:
+            case.h1h2[(3, channel)] = dec_word(pointer)
+            checks.append((channel, 3, byte_mask(6)))
+        return channel
+
+    # J1 in H3: the trace is accepted on that byte, so a lost J1 leaves it unaccepted
+    for index, errors in enumerate((0, 3, 0, 0)):
+        channel = place(0, index)
+        valid = default_trace(channel)
+        case.traces[channel] = rotated(valid, 13)
+        expected = trace_value(valid) ^ (0x5A << 40 if index == 3 else 0)
+        case.monitor_writes.append((channel, 0, expected))
+        case.monitor_writes.append((channel, 1, trace_value(rotated(valid, 13))))
+        case.monitor_writes.append((channel, 2, 29))
+        if errors:
+            case.b3_errors[(2, channel)] = error_mask(errors, channel)
+        if index == 2:
+            case.b3_errors[(3, channel)] = error_mask(5, channel)
+        checks += [(channel, 1, (1 << 128) - 1), (channel, 2, byte_mask(0)), (channel, 3, byte_mask(0, 1))]
+    for index in range(2):
+        checks.append((place(0, index, steady=True), 3, byte_mask(0, 1)))
+
+    # B3 in H3, with errors in it and in the B3 byte of frame 2
+    for index, (frame_2, frame_3) in enumerate(((0, 1), (2, 4), (0, 8), (0, 0))):
+        channel = place(696, index)
+        for frame, errors in ((2, frame_2), (3, frame_3)):
+            if errors:
+                case.b3_errors[(frame, channel)] = error_mask(errors, channel)
+        checks.append((channel, 3, byte_mask(0, 1)))
+    for index, errors in enumerate((0, 7)):
+        channel = place(696, index, steady=True)
+        if errors:
+            case.b3_errors[(3, channel)] = error_mask(errors, channel)
+        checks.append((channel, 3, byte_mask(0, 1)))
+
+    # C2 in H3: the fifth equal label is accepted on that byte
+    for index, (c2, plm, uneq) in enumerate(((0x00, 0, 0), (0x07, 0, 0), (0x13, 1, 0), (0x01, 0, 1))):
+        channel = place(609, index)
+        case.c2[channel] = c2
+        case.monitor_writes.append((channel, 2, (c2 << 8) | (2 << 16) | (plm << 19) | (uneq << 20)))
+        checks.append((channel, 2, C2_FIELDS))
+    channel = place(609, 0, steady=True)
+    case.c2[channel] = 0x00
+    case.monitor_writes.append((channel, 2, 2 << 16))
+    checks.append((channel, 2, C2_FIELDS))
+
+    # G1 in H3: REI-P counted, and RDI-P changed on the fifth equal bit, one short in the last
+    for index, (rei, rdi, count, rdi_before) in enumerate(((3, 1, 2, 0), (8, 0, 2, 1), (5, 1, 2, 0), (1, 1, 1, 0))):
+        channel = place(522, index)
+        case.g1[channel] = (rei << 4) | (rdi << 3)
+        case.monitor_writes.append((channel, 2, (rdi << 21) | (count << 22) | (rdi_before << 25)))
+        checks += [(channel, 2, RDI_FIELDS), (channel, 3, byte_mask(2, 3))]
+    channel = place(522, 0, steady=True)
+    case.g1[channel] = 0x20
+    checks.append((channel, 3, byte_mask(2, 3)))
+    case.build()
+    for channel, select, mask in checks:
+        case.add_monitor_check(channel, select, mask)
+    common_status_checks(case)
+    return case
+
+
+# lane resets against the framer: the planted A1 and A2 words, or the frame's own last A1 word,
+# sampled at the given edge after the release; edge 0 is sampled with the reset still low
+PLANTED, PATTERN = range(2)
+PLANT_LEAD_WORDS = 200
+FRAMER_RESETS = (
+    (1, 0, PLANTED, 0, 32, 2), (1, 1, PLANTED, 1, 35, 2), (1, 2, PLANTED, 2, 37, 2), (1, 3, PLANTED, 3, 39, 2),
+    (1, 4, PATTERN, 0, 33, 2), (1, 5, PATTERN, 1, 34, 2), (1, 6, PATTERN, 2, 36, 2), (1, 7, PATTERN, 3, 38, 2),
+    (2, 0, PATTERN, 4, 32, 4),
+)
+
+
+def framer_in_frame(kind, edge, frame):
+    """Frame whose pattern puts the lane in frame: the words of edges 0 to 3 are never taken."""
+    if kind == PLANTED or edge >= 4:
+        return frame + 1
+    return frame + 2
+
+
+def framer_reset_case():
+    # every line at bit offset 0
+    delays = [0, 16, 48, 32, 64, 16, 0, 80]
+    phases = [400, 2000, 1200, 2800, 0, 1600, 3000, 800]
+    case = Case("framer_reset", 6, lanes_for(delays, phases), [((1, 0, 1), (1, 0, 200))], (1, 0, 200))
+    case.build()
+    for round_, lane, kind, edge, cycles, frame in FRAMER_RESETS:
+        assert 32 <= cycles <= 39
+        case.framer_resets.append((round_, lane, kind, edge, cycles, frame, framer_in_frame(kind, edge, frame)))
+    return case
+
+
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
     for builder in (workload, exit_case, monitor_case, b3_case, regaccess_case, skew_case, reset_case,
-                    framing_case, block_count_case, mode_change_case, block_reset_case):
+                    framing_case, block_count_case, mode_change_case, block_reset_case, h3_overhead_case,
+                    framer_reset_case):
         case = builder()
         case.write(directory)
         print("wrote", case.name)

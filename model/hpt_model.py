@@ -132,15 +132,15 @@ def trace_value(trace):
 
 def marks(state, pointer, justification, row, column):
     """(spe, j1, ais, poh_row) for a byte; poh_row is -1 outside the path overhead."""
-    if column < 3:
-        if row == 3 and column == 2 and state == NORM and justification == JUST_DEC:
-            return 1, 0, 0, -1
+    decrement_h3 = row == 3 and column == 2 and state == NORM and justification == JUST_DEC
+    if column < 3 and not decrement_h3:
         return 0, 0, 0, -1
     if state != NORM:
         return 0, 0, 1, -1
     if row == 3 and column == 3 and justification == JUST_INC:
         return 0, 0, 0, -1
-    position = ((row - 3) % 9) * 87 + column - 3
+    # after a decrement the H3 byte is the SPE byte before position 0
+    position = SPE_BYTES - 1 if decrement_h3 else ((row - 3) % 9) * 87 + column - 3
     distance = (position - pointer) % SPE_BYTES
     poh_row = distance // 87 if distance % 87 == 0 else -1
     return 1, 1 if distance == 0 else 0, 0, poh_row
@@ -371,15 +371,33 @@ class Line:
                     spe, _, _, poh_row = marks(state, pointer, justification, row, column)
                     if not spe:
                         continue
-                    pointer_frame = frame if row >= 3 else frame - 1
                     if poh_row == 1:
-                        self._b3[(pointer_frame, channel)] = latched
-                    value = self._spe_byte(frame, row, column, channel, poh_row, pointer_frame)
+                        self._b3[(self.overhead_frame(frame, row, column, channel, 1), channel)] = latched
+                    value = self._spe_byte(frame, row, column, channel, poh_row)
                     if poh_row == 0:
                         latched = running
                         running = value
                     else:
                         running ^= value
+
+    def overhead_frame(self, frame, row, column, channel, poh_row):
+        """Pointer frame by which the J1 or B3 byte at a place is looked up.
+
+        The H3 byte of a decrement frame is position 782 of the new pointer, which the
+        frame's own position 782 repeats, so that the path overhead row in it comes once
+        more in that pointer frame; that row's later bytes are looked up one frame on.
+        """
+        pointer_frame = frame if row >= 3 else frame - 1
+        extra = 0
+        for earlier in range(pointer_frame + 1):
+            state, pointer, justification = self.schedule[earlier][channel]
+            if state == NORM and justification == JUST_DEC and SPE_BYTES - 1 - pointer == 87 * poh_row:
+                extra += 1
+        if (row, column) == (3, 2) and extra:
+            state, pointer, justification = self.schedule[pointer_frame][channel]
+            if state == NORM and justification == JUST_DEC and SPE_BYTES - 1 - pointer == 87 * poh_row:
+                extra -= 1
+        return pointer_frame + extra
 
     def filler(self, frame, row, column, channel):
         """Filler byte, or the scenario's own byte at that place."""
@@ -393,11 +411,11 @@ class Line:
             self._chain(channel)
         return self._b3.get((pointer_frame, channel), 0)
 
-    def _spe_byte(self, frame, row, column, channel, poh_row, pointer_frame):
+    def _spe_byte(self, frame, row, column, channel, poh_row):
         if poh_row == 0:
-            return self.j1_byte(pointer_frame, channel)
+            return self.j1_byte(self.overhead_frame(frame, row, column, channel, 0), channel)
         if poh_row == 1:
-            return self._b3.get((pointer_frame, channel), 0)
+            return self._b3.get((self.overhead_frame(frame, row, column, channel, 1), channel), 0)
         if poh_row == 2:
             return self.c2_byte(channel)
         if poh_row == 3:
@@ -419,10 +437,10 @@ class Line:
         spe, _, _, poh_row = marks(state, pointer, justification, row, column)
         if not spe:
             return self.filler(frame, row, column, channel)
-        pointer_frame = frame if row >= 3 else frame - 1
         if poh_row == 1:
-            return self.b3_byte(pointer_frame, channel) ^ self.b3_errors.get((pointer_frame, channel), 0)
-        return self._spe_byte(frame, row, column, channel, poh_row, pointer_frame)
+            key = self.overhead_frame(frame, row, column, channel, 1)
+            return self.b3_byte(key, channel) ^ self.b3_errors.get((key, channel), 0)
+        return self._spe_byte(frame, row, column, channel, poh_row)
 
     def line_byte(self, frame, row, column, channel):
         return self.tx_byte(frame, row, column, channel) ^ scrambler_byte(row, column * 768 + channel)

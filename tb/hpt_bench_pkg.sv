@@ -34,7 +34,7 @@ package hpt_bench_pkg;
   logic [7:0] c2_value [CHANNELS];
   logic [7:0] g1_value [CHANNELS];
   logic [127:0] trace_value [CHANNELS];
-  logic [7:0] b3_table [MAX_FRAMES + 1][CHANNELS];
+  logic [7:0] b3_table [2 * MAX_FRAMES + 1][CHANNELS];
   logic [7:0] scrambler_table [127];
   bit recorded [MAX_FRAMES + 1][CHANNELS];
 
@@ -52,6 +52,10 @@ package hpt_bench_pkg;
   bit stop_request [8];
   longint arm_bit [8];
   realtime arm_time [8];
+
+  // an A1 word and an A2 word in place of the line's words from plant_bit on
+  bit plant_on [8];
+  longint plant_bit [8];
 
   // lane stream progress, written by the lane sources
   int reference_frame [8];
@@ -168,19 +172,19 @@ package hpt_bench_pkg;
     mark_t result;
     int position;
     int distance;
+    bit decrement_h3;
     result = '{spe: 1'b0, j1: 1'b0, ais: 1'b0, poh: 4'(NO_POH)};
-    if (column < 3) begin
-      if (row == 3 && column == 2 && state == NORM && justification == JUST_DEC)
-        result.spe = 1;
+    decrement_h3 = row == 3 && column == 2 && state == NORM && justification == JUST_DEC;
+    if (column < 3 && !decrement_h3)
       return result;
-    end
     if (state != NORM) begin
       result.ais = 1;
       return result;
     end
     if (row == 3 && column == 3 && justification == JUST_INC)
       return result;
-    position = ((row + 6) % 9) * 87 + column - 3;
+    // after a decrement the H3 byte is the SPE byte before position 0
+    position = decrement_h3 ? 782 : ((row + 6) % 9) * 87 + column - 3;
     distance = (position - pointer + 783) % 783;
     result.spe = 1;
     result.j1 = (distance == 0);
@@ -208,12 +212,28 @@ package hpt_bench_pkg;
     return 16'h0000;
   endfunction
 
-  function automatic logic [7:0] spe_byte(int frame, int row, int column, int channel, int poh);
+  function automatic bit repeats_row(int index, int channel, int poh);
+    return sched_state[index][channel] == NORM && sched_just[index][channel] == JUST_DEC
+           && 782 - int'(sched_pointer[index][channel]) == 87 * poh;
+  endfunction
+
+  // the H3 byte of a decrement frame repeats position 782 of its pointer frame, so the
+  // path overhead row in it is looked up one frame on from there
+  function automatic int overhead_index(int frame, int row, int column, int channel, int poh);
     int index;
+    int extra;
     index = state_index(frame, row);
+    extra = 0;
+    for (int earlier = 1; earlier <= index; earlier++)
+      if (repeats_row(earlier, channel, poh) && !(earlier == index && row == 3 && column == 2))
+        extra++;
+    return index + extra;
+  endfunction
+
+  function automatic logic [7:0] spe_byte(int frame, int row, int column, int channel, int poh);
     case (poh)
-      0: return trace_value[channel][8 * ((index + 14) % 16) +: 8];
-      1: return b3_table[index][channel];
+      0: return trace_value[channel][8 * ((overhead_index(frame, row, column, channel, 0) + 14) % 16) +: 8];
+      1: return b3_table[overhead_index(frame, row, column, channel, 1)][channel];
       2: return c2_value[channel];
       3: return g1_value[channel];
       default: return filler(frame, row, column, channel);
@@ -245,6 +265,7 @@ package hpt_bench_pkg;
     if (!mark.spe)
       return filler(frame, row, column, channel);
     if (mark.poh == 1) begin
+      index = overhead_index(frame, row, column, channel, 1);
       key = index * 1024 + channel;
       return b3_table[index][channel] ^ (b3_error.exists(key) ? b3_error[key] : 8'h00);
     end
@@ -283,7 +304,6 @@ package hpt_bench_pkg;
     logic [7:0] latched;
     logic [7:0] value;
     mark_t mark;
-    int index;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       running = 0;
       latched = 0;
@@ -293,9 +313,8 @@ package hpt_bench_pkg;
             mark = scheduled_marks(frame, row, column, channel);
             if (!mark.spe)
               continue;
-            index = state_index(frame, row);
             if (mark.poh == 1)
-              b3_table[index][channel] = latched;
+              b3_table[overhead_index(frame, row, column, channel, 1)][channel] = latched;
             value = spe_byte(frame, row, column, channel, int'(mark.poh));
             if (mark.poh == 0) begin
               latched = running;
@@ -334,9 +353,11 @@ package hpt_bench_pkg;
         sched_state[g][channel] = 2'(LOP);
         sched_pointer[g][channel] = 0;
         sched_just[g][channel] = 0;
-        b3_table[g][channel] = 0;
         recorded[g][channel] = 0;
       end
+    for (int g = 0; g <= 2 * MAX_FRAMES; g++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        b3_table[g][channel] = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       c2_value[channel] = 8'h02;
       g1_value[channel] = 8'h00;
@@ -353,6 +374,8 @@ package hpt_bench_pkg;
       stop_request[lane] = 0;
       arm_bit[lane] = 0;
       arm_time[lane] = 0;
+      plant_on[lane] = 0;
+      plant_bit[lane] = 0;
     end
     while (!$feof(file)) begin
       text = "";

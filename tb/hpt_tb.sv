@@ -22,6 +22,12 @@ module hpt_tb;
   localparam int ZONE_INSIDE = 2;
   localparam int ZONE_EDGE = 3;
   localparam int ZONE_NONE = 4;
+  localparam int PLANTED = 0;
+  localparam int PLANT_LEAD_WORDS = 200;
+  localparam int LAST_A1_BYTE = 94;
+  localparam int BEFORE_PATTERN_BYTES = -1500;
+  localparam int AFTER_PATTERN_BYTES = 500;
+  localparam int ROUND_GAP_BYTES = 8000;
 
   // clocks and resets
 
@@ -202,6 +208,16 @@ module hpt_tb;
   } mode_byte_t;
 
   typedef struct {
+    int round;
+    int lane;
+    int kind;
+    int sample_edge;
+    int cycles;
+    int frame;
+    int in_frame;
+  } framer_reset_t;
+
+  typedef struct {
     int lane;
     int local_channel;
     logic [63:0] value;
@@ -250,6 +266,9 @@ module hpt_tb;
   int core_reset_row = 0;
   int core_reset_j = 0;
   int restart_frame = 0;
+
+  // lane resets against the framer
+  framer_reset_t framer_resets [$];
 
   function automatic void load_actions(string name);
     int file;
@@ -409,6 +428,12 @@ module hpt_tb;
       end else if (key == "expect_reg") begin
         count = $sscanf(text, "%s %h %h %h", key, a, b, c);
         register_checks.push_back({a[15:0], b[7:0], c[7:0]});
+      end else if (key == "framer_reset") begin
+        framer_reset_t reset_record;
+        count = $sscanf(text, "%s %d %d %d %d %d %d %d", key, reset_record.round, reset_record.lane,
+                        reset_record.kind, reset_record.sample_edge, reset_record.cycles, reset_record.frame,
+                        reset_record.in_frame);
+        framer_resets.push_back(reset_record);
       end
     end
     $fclose(file);
@@ -1732,6 +1757,150 @@ module hpt_tb;
     wait_core(500);
   endtask
 
+  task automatic run_h3_overhead();
+    bring_up("h3_overhead");
+    align(1, "h3_overhead");
+    readbacks("h3_overhead");
+  endtask
+
+  // each lane reset ends just after a lane clock edge (edge 0, sampled with the reset still low), and
+  // the stream restarts during the reset so that the word sampled at edge k is the planted A1 word
+  // or the frame's last A1 word
+  framer_reset_t framer_pending [8];
+  bit [7:0] framer_request = 0;
+
+  function automatic longint pattern_bit(int frame, int bytes);
+    return 8 * (longint'(frame) * LANE_FRAME_BYTES + LAST_A1_BYTE + bytes);
+  endfunction
+
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_framer_reset
+    initial begin
+      framer_reset_t reset;
+      longint word_bit;
+      longint release_bit;
+      forever begin
+        wait (framer_request[lane]);
+        reset = framer_pending[lane];
+        word_bit = pattern_bit(reset.frame, 0) - ((reset.kind == PLANTED) ? 16 * PLANT_LEAD_WORDS : 0);
+        // the word sampled at edge k left the source at edge k - 1
+        release_bit = word_bit + 16 - 16 * reset.sample_edge;
+        @(posedge lane_clk[lane]);
+        #0.05;
+        lane_rst_n[lane] = 0;
+        plant_bit[lane] = word_bit;
+        plant_on[lane] = reset.kind == PLANTED;
+        arm_bit[lane] = release_bit - 16 * (reset.cycles - 1);
+        arm_time[lane] = $realtime;
+        arm_request[lane] = 1;
+        repeat (reset.cycles) @(posedge lane_clk[lane]);
+        #0.05;
+        if (lane_bit[lane] != release_bit)
+          fail($sformatf("framer_reset: lane %0d released at stream bit %0d, expected %0d", lane, lane_bit[lane],
+                         release_bit));
+        lane_rst_n[lane] = 1;
+        framer_request[lane] = 0;
+      end
+    end
+  end
+
+  function automatic string framer_case_name(framer_reset_t reset);
+    return $sformatf("lane %0d, %0d reset cycles, %s at edge %0d", reset.lane, reset.cycles,
+                     (reset.kind == PLANTED) ? "planted A1 and A2 words" : "last A1 word of the frame",
+                     reset.sample_edge);
+  endfunction
+
+  task automatic framer_round(int round, output logic [7:0] lanes);
+    lanes = 0;
+    foreach (framer_resets[i])
+      if (framer_resets[i].round == round) begin
+        framer_pending[framer_resets[i].lane] = framer_resets[i];
+        lanes[framer_resets[i].lane] = 1;
+      end
+    framer_request = lanes;
+    wait (framer_request == 0);
+  endtask
+
+  // only the lane clocks run until every lane of the mask is that far from its frame's last A1 word
+  task automatic framer_wait(logic [7:0] lanes, int frame_of [8], int bytes);
+    bit reached;
+    core_pause = 1;
+    ring_pause = 1;
+    forever begin
+      reached = 1;
+      for (int lane = 0; lane < 8; lane++)
+        if (lanes[lane] && lane_bit[lane] < pattern_bit(frame_of[lane], bytes))
+          reached = 0;
+      if (reached)
+        break;
+      @(posedge lane_clk[0]);
+    end
+    core_pause = 0;
+    ring_pause = 0;
+    wait_core(30);
+  endtask
+
+  function automatic bit framer_current(framer_reset_t reset);
+    return reset.round == framer_pending[reset.lane].round;
+  endfunction
+
+  // STATUS of each lane just before and just after the pattern of the given step after its last reset
+  task automatic framer_checks(logic [7:0] lanes, int step);
+    int frame_of [8];
+    logic [7:0] status;
+    logic [7:0] checked;
+    bit expected;
+    checked = 0;
+    foreach (framer_resets[i])
+      if (lanes[framer_resets[i].lane] && framer_current(framer_resets[i])
+          && framer_resets[i].frame + step <= framer_resets[i].in_frame) begin
+        frame_of[framer_resets[i].lane] = framer_resets[i].frame + step;
+        checked[framer_resets[i].lane] = 1;
+      end
+    if (checked == 0)
+      return;
+    for (int side = 0; side < 2; side++) begin
+      framer_wait(checked, frame_of, side ? AFTER_PATTERN_BYTES : BEFORE_PATTERN_BYTES);
+      foreach (framer_resets[i])
+        if (checked[framer_resets[i].lane] && framer_current(framer_resets[i])) begin
+          expected = side == 1 && frame_of[framer_resets[i].lane] == framer_resets[i].in_frame;
+          reg_read(partition_address(framer_resets[i].lane, 0), status);
+          $display("framer_reset: %s: STATUS %02h %s the pattern of frame %0d", framer_case_name(framer_resets[i]),
+                   status, side ? "after" : "before", frame_of[framer_resets[i].lane]);
+          if (side == 0 && lane_bit[framer_resets[i].lane] >= pattern_bit(frame_of[framer_resets[i].lane], 0))
+            fail($sformatf("framer_reset: %s: STATUS was read after the pattern of frame %0d",
+                           framer_case_name(framer_resets[i]), frame_of[framer_resets[i].lane]));
+          if (status[0] !== expected)
+            fail($sformatf("framer_reset: %s: %s in frame %s the pattern of frame %0d, in frame from frame %0d's",
+                           framer_case_name(framer_resets[i]), expected ? "not" : "already",
+                           side ? "after" : "before", frame_of[framer_resets[i].lane], framer_resets[i].in_frame));
+        end
+    end
+  endtask
+
+  task automatic run_framer_reset();
+    logic [7:0] first_lanes;
+    logic [7:0] second_lanes;
+    int frame_of [8];
+    bring_up("framer_reset");
+    align(1, "framer_reset");
+    reg_expect(16'h0001, 8'h01, 8'h0B, "framer_reset before the lane resets");
+    for (int lane = 0; lane < 8; lane++)
+      reg_expect(partition_address(lane, 0), 8'h01, 8'h01, "framer_reset before the lane resets");
+    map_ignore = 1;
+
+    // the first round's lanes, and a second reset of a lane that the first round left in frame,
+    // released well after the first round's next pattern so that the checks do not overlap
+    framer_round(1, first_lanes);
+    framer_checks(first_lanes, 1);
+    foreach (framer_resets[i])
+      if (framer_resets[i].round == 1)
+        frame_of[framer_resets[i].lane] = framer_resets[i].frame + 1;
+    framer_wait(first_lanes, frame_of, ROUND_GAP_BYTES);
+    framer_round(2, second_lanes);
+    framer_checks(first_lanes & ~second_lanes, 2);
+    framer_checks(second_lanes, 1);
+  endtask
+
   initial begin
     realtime limit;
     string case_file;
@@ -1745,7 +1914,8 @@ module hpt_tb;
     build_b3();
     load_actions(case_file);
     limit = (test_name == "b3" || test_name == "framing" || test_name == "block_count" || test_name == "mode_change"
-             || test_name == "block_reset") ? 400000.0 : 200000.0;
+             || test_name == "block_reset" || test_name == "h3_overhead" || test_name == "framer_reset")
+            ? 400000.0 : 200000.0;
     fork
       begin
         #(limit);
@@ -1765,6 +1935,8 @@ module hpt_tb;
       "block_count": run_block_count();
       "mode_change": run_mode_change();
       "block_reset": run_block_reset();
+      "h3_overhead": run_h3_overhead();
+      "framer_reset": run_framer_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycles);

@@ -18,6 +18,10 @@ module lane_source #(
     longint byte_index;
     int offset;
     logic [23:0] bytes;
+    if (plant_on[LANE] && bit_index == plant_bit[LANE])
+      return 16'hF6F6;
+    if (plant_on[LANE] && bit_index == plant_bit[LANE] + 16)
+      return 16'h2828;
     byte_index = bit_index >>> 3;
     offset = int'(bit_index & 7);
     bytes = {lane_byte(LANE, byte_index), lane_byte(LANE, byte_index + 1), lane_byte(LANE, byte_index + 2)};
