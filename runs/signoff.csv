@@ -1,19 +1,19 @@
 name,figure,value
 hpt_lane,bench_cycles,38789
 hpt_lane,bench_line_gbps,39.816
-hpt_lane,cell_area_um2,5488.55
-hpt_lane,core_area_um2,8911.3
-hpt_lane,die_area_um2,9325.37
+hpt_lane,cell_area_um2,5457.31
+hpt_lane,core_area_um2,8957.95
+hpt_lane,die_area_um2,9373.19
 hpt_lane,excepted_endpoints,160
 hpt_lane,exceptions,32
-hpt_lane,hold_slack_ns,0.00999
+hpt_lane,hold_slack_ns,0.009966
 hpt_lane,max_delays_ns,0.6
 hpt_lane,period_ns,0.941
-hpt_lane,power_mw,16.8823
-hpt_lane,setup_slack_ns,0.001331
-hpt_lane,synth_cells,28242
-hpt_lane,timed_endpoints,28500
-hpt_lane,wire_length_um,240574
+hpt_lane,power_mw,16.6289
+hpt_lane,setup_slack_ns,0.004178
+hpt_lane,synth_cells,28338
+hpt_lane,timed_endpoints,28512
+hpt_lane,wire_length_um,249295
 hpt_top,bench_cycles,38789
 hpt_top,bench_line_gbps,39.816
 hpt_top,cell_area_um2,3029.59
