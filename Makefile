@@ -120,11 +120,11 @@ build/$(1)/eco.hash: build/$(1)/route.odb FORCE
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/eco.tcl > build/$(1)/eco.log 2>&1 || (tail -20 build/$(1)/eco.log; false)
 
-build/$(1)/final.hash: build/$(1)/eco.odb FORCE
+build/$(1)/final.hash: build/$(1)/$$(finish_input_$(1)) FORCE
 	@flow/stamp.sh $$@ $$< flow/finish.tcl flow/gds.sh $(FLOW_LIB) flow/$(1)/setup.tcl constraints/$(1)_func.sdc
 
 build/$(1)/final.odb: build/$(1)/final.hash
-	BLOCK=$(1) OUT=build/$(1) CORNER=slow $(OPENROAD) flow/finish.tcl > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; false)
+	BLOCK=$(1) OUT=build/$(1) INPUT=$$(finish_input_$(1)) CORNER=slow $(OPENROAD) flow/finish.tcl > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; false)
 	flow/gds.sh $(1) build/$(1) > build/$(1)/gds.log 2>&1 || (tail -20 build/$(1)/gds.log; false)
 
 cts-$(1): build/$(1)/cts.odb
@@ -137,8 +137,19 @@ endef
 cts_inputs_hpt_top := build/hpt_lane/clock_latency_view.rpt flow/hpt_top/balance.tcl
 eco_inputs_hpt_top := build/hpt_lane/clock_latency_view.rpt flow/hpt_top/rebalance.tcl flow/hpt_top/routing.tcl
 
+# the top's output nets that the ECO's reroute left over the slew target are routed again straight on M7
+finish_input_hpt_lane := eco.odb
+finish_input_hpt_top := wires.odb
+
 $(eval $(call backend,hpt_lane))
 $(eval $(call backend,hpt_top))
+
+$(TOP)/wires.hash: $(TOP)/eco.odb FORCE
+	@flow/stamp.sh $@ $< flow/wires.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc
+
+$(TOP)/wires.odb: $(TOP)/wires.hash
+	BLOCK=hpt_top OUT=$(TOP) $(OPENROAD) flow/wires.tcl > $(TOP)/wires.log 2>&1 || (tail -20 $(TOP)/wires.log; false)
+
 build/hpt_top/final.hash: build/hpt_lane/final.odb
 
 # generic gate counts of each unit of the partition, with the hierarchy kept, to share its size out by unit

@@ -1,5 +1,5 @@
 source flow/lib/load.tcl
-read_db $out/eco.odb
+read_db $out/$::env(INPUT)
 set block [ord::get_db_block]
 
 # fill of each threshold voltage, since the placer fills a gap with the implant of the cells beside it
