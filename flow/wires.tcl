@@ -15,7 +15,7 @@ foreach corner $corners {
 }
 
 # two-pin nets whose load sees more than the slew target on the ECO stage's extracted wires. The ECO's reroute
-# gave some of the partitions' output nets their whole run from the central channel to the south strip on M2 and
+# gave some of the partitions' output nets their whole run from the central channel to the output stage on M2 and
 # M3: 200 um of wire that kept its load at 360 to 460 ps at the slow corner even behind a BUFx16f
 set slow_nets [dict create]
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
@@ -125,6 +125,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# each driver to the largest buffer or inverter of its threshold voltage
+dict for {name net} $slow_nets {
+  set driver [[$net getFirstOutput] getInst]
+  if {[regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> kind vt]} {
+    set largest [dict get {BUF BUFx16f INV INVx13} $kind]_ASAP7_75t_$vt
+    $driver swapMaster [[ord::get_db] findMaster $largest]
+  }
+}
 # a net over 150 um gets a BUFx16f in its row, 4 um from the corner: a BUFx16f alone left loads at the end of
 # 200 um on M7 and M4 at 327 and 349 ps
 set micron [$block getDbUnitsPerMicron]
@@ -136,8 +144,8 @@ dict for {name net} $slow_nets {
     continue
   }
   lassign $shape driver_x driver_y load_x load_y corner_x corner_y row_at_driver
-  lappend straight $net
   if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < 150 * $micron} {
+    lappend straight $net
     continue
   }
   set toward [expr {$row_at_driver ? $driver_x : $load_x}]
@@ -146,24 +154,22 @@ dict for {name net} $slow_nets {
   set vt [lindex [split [[[[$net getFirstOutput] getInst] getMaster] getName] _] end]
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$vt -net [$net getName] -location [list $x $y] \
     -buffer_name wires_repeater$repeaters -net_name wires_net$repeaters
-  # the tool may append a number to the names it is given
+  # the tool may append a number to the names it is given. Both of the repeater's nets take straight guides, since
+  # the global router's incremental pass began after them and routes neither
   foreach inst [$block getInsts] {
     if {[string match wires_repeater$repeaters* [$inst getName]] && ![dict exists $before [$inst getName]]} {
-      lappend straight [[$inst findITerm Y] getNet]
+      foreach pin {A Y} {
+        set half [[$inst findITerm $pin] getNet]
+        if {$half ni $straight} {
+          lappend straight $half
+        }
+      }
     }
   }
   incr repeaters
 }
 puts "wires: $repeaters repeaters"
 
-# each driver to the largest buffer or inverter of its threshold voltage
-dict for {name net} $slow_nets {
-  set driver [[$net getFirstOutput] getInst]
-  if {[regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> kind vt]} {
-    set largest [dict get {BUF BUFx16f INV INVx13} $kind]_ASAP7_75t_$vt
-    $driver swapMaster [[ord::get_db] findMaster $largest]
-  }
-}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -205,9 +211,10 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion
 set names {}
 foreach net $straight {
-  if {[straight_net_guides $net]} {
-    lappend names [$net getName]
+  if {![straight_net_guides $net]} {
+    error "wires: no straight guides for [$net getName], which the global router did not route"
   }
+  lappend names [$net getName]
 }
 puts "wires: [llength $names] nets on straight guides: $names"
 
