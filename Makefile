@@ -137,9 +137,10 @@ endef
 cts_inputs_hpt_top := build/hpt_lane/clock_latency_view.rpt flow/hpt_top/balance.tcl
 eco_inputs_hpt_top := build/hpt_lane/clock_latency_view.rpt flow/hpt_top/rebalance.tcl flow/hpt_top/routing.tcl
 
-# the top's output nets that the ECO's reroute left over the slew target are routed again straight on M7
+# the top's output nets that the ECO's reroute left over the slew target are routed again straight on M7, and the
+# hold near misses that this reroute leaves are mended by threshold voltage swaps in place
 finish_input_hpt_lane := eco.odb
-finish_input_hpt_top := wires.odb
+finish_input_hpt_top := hold_swap.odb
 
 $(eval $(call backend,hpt_lane))
 $(eval $(call backend,hpt_top))
@@ -149,6 +150,12 @@ $(TOP)/wires.hash: $(TOP)/eco.odb FORCE
 
 $(TOP)/wires.odb: $(TOP)/wires.hash
 	BLOCK=hpt_top OUT=$(TOP) $(OPENROAD) flow/wires.tcl > $(TOP)/wires.log 2>&1 || (tail -20 $(TOP)/wires.log; false)
+
+$(TOP)/hold_swap.hash: $(TOP)/wires.odb FORCE
+	@flow/stamp.sh $@ $< flow/hold_swap.tcl $(FLOW_LIB) flow/hpt_top/setup.tcl constraints/hpt_top_func.sdc constraints/hpt_top_shift.sdc
+
+$(TOP)/hold_swap.odb: $(TOP)/hold_swap.hash
+	BLOCK=hpt_top OUT=$(TOP) $(OPENROAD) flow/hold_swap.tcl > $(TOP)/hold_swap.log 2>&1 || (tail -20 $(TOP)/hold_swap.log; false)
 
 build/hpt_top/final.hash: build/hpt_lane/final.odb
 

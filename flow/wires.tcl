@@ -22,9 +22,11 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
   if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) < $eco_slew_target} {
     continue
   }
+  # only nets driven by a buffer or an inverter, which the stage can size
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 ||
-      [$net getFirstOutput] eq "NULL" || [llength [$net getBTerms]]} {
+      [$net getFirstOutput] eq "NULL" || [llength [$net getBTerms]] ||
+      ![regexp {^(BUF|INV)x} [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
     continue
   }
   dict set slow_nets [$net getName] $net
@@ -133,8 +135,8 @@ dict for {name net} $slow_nets {
     $driver swapMaster [[ord::get_db] findMaster $largest]
   }
 }
-# a net over 150 um gets a BUFx16f in its row, 4 um from the corner: a BUFx16f alone left loads at the end of
-# 200 um on M7 and M4 at 327 and 349 ps
+# a net over 150 um gets a BUFx16f in its row: a BUFx16f alone left loads at the end of 200 um on M7 and M4 at
+# 327 and 349 ps
 set micron [$block getDbUnitsPerMicron]
 set straight {}
 set repeaters 0
@@ -148,8 +150,16 @@ dict for {name net} $slow_nets {
     lappend straight $net
     continue
   }
-  set toward [expr {$row_at_driver ? $driver_x : $load_x}]
-  set x [expr {($corner_x + ($toward > $corner_x ? 4 : -4) * $micron) / double($micron)}]
+  # halfway along the L, kept on the row and 4 um clear of the corner, since the column runs over a partition
+  set half [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 2}]
+  set step [expr {$load_x > $driver_x ? 1 : -1}]
+  if {$row_at_driver} {
+    set along [expr {min($half, abs($load_x - $driver_x) - 4 * $micron)}]
+    set x [expr {($driver_x + $step * $along) / double($micron)}]
+  } else {
+    set along [expr {max($half - abs($load_y - $driver_y), 4 * $micron)}]
+    set x [expr {($corner_x + $step * $along) / double($micron)}]
+  }
   set y [expr {$corner_y / double($micron)}]
   set vt [lindex [split [[[[$net getFirstOutput] getInst] getMaster] getName] _] end]
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$vt -net [$net getName] -location [list $x $y] \
