@@ -9,10 +9,11 @@ foreach corner $corners {
 }
 
 # hold after the wire stage's reroute, which the detailed router may widen to neighbouring nets: the first cell
-# of each data path under the margin that has a faster flavour is swapped in place to its RVT twin, which keeps
-# its footprint and pins, so no wire changes. Only near misses are taken (down to -20 ps), and a path with no
-# such cell is left for sign-off to report
-set hold_margin 3.0
+# of each data path under the margin that has a faster flavour, the launching register included, is swapped in
+# place to its RVT twin, which keeps its footprint and pins, so no wire changes. Only near misses are taken (down
+# to -20 ps), and a path with no such cell is left for sign-off to report. The margin covers flat timing, which
+# read 2.9 ps less hold than this stage on the path that it mended with 3 ps
+set hold_margin 6.0
 set swapped {}
 foreach mode {func shift} {
   read_sdc [string map [list _func.sdc _$mode.sdc] $sdc_func]
@@ -24,7 +25,7 @@ foreach mode {func shift} {
     }
     set this_round 0
     foreach path_end $ends {
-      foreach point [lrange [get_property $path_end points] 1 end] {
+      foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} {
           continue
