@@ -2,8 +2,61 @@
 Release notes
 =============
 
-Release 1.1 (in progress)
-=========================
+Release 1.2 (not yet tagged)
+============================
+
+Release 1.2 lays out both levels again from the RTL, which now holds block
+error counting in the top and two mends of the partition.
+
+- After a decrement the H3 byte carries the SPE byte before position 0, which
+  is J1 when the old pointer was 0 and path overhead row 9 − *k* when it was
+  87\ *k* (plan, section Marks and path overhead).
+  The SPE marker now marks it, so ``map_j1``, the trace window and the B3,
+  C2 and G1 events of such a frame follow the line.
+- The framer takes its first match only from words sampled from the fourth
+  ``lane_clk`` edge after a lane reset is released (interface, section After
+  a reset).
+  Words of the reset and synchronizer cycles put a lane in frame one
+  pattern late or one frame early before.
+
+The bench runs ``h3_overhead`` and ``framer_reset`` fail on the RTL before
+the mends and pass after them, and ``exit`` and ``b3`` fail there too with the
+corrected model.
+The specification also states the skew band as built (up to 33 bytes aligns,
+39 or more restarts with the skew alarm) and fills the gaps listed in its
+Alignment, Pointer interpretation, Register map, Register ring and Clocks
+sections.
+
+The top gained a stage after its ECO stage, ``flow/wires.tcl``, that routes
+two-pin nets over the slew target again straight on M7, with a repeater in
+the channel on the long ones.
+The ECO stage's reroute had left five partition output nets over the
+320 ps limit on M2 and M3.
+A stage after it, ``flow/hold_swap.tcl``, swaps the first LVT or SLVT cell of
+a data path with under 3 ps of hold to its RVT twin in place; after this
+build's reroute it swapped one buffer.
+
+On the build of commit f850c3b the partition's ``signoff run --record``
+gave SIGNOFF PASS with 28 checks passed, and the top's gave 28 passed and one
+failed, ``levels``: the partition's GDS was written again, from the same
+database and with new date records, after the partition's run, so no run of
+the partition has judged it.
+That item stands in ``signoff/pending`` until both runs are repeated.
+The project's own checks pass on both levels: flat timing (+16.8 ps setup,
++4.4 ps hold at FF), the Gray buses, the clock tree (core_clk 468.2 to
+528.3 ps, 60.1 ps of skew), the latency, the scan shift and four-state
+simulations and the floorplan check.
+
+The release run, ``make signoff`` from a clean checkout, has not been run
+for release 1.2, so the release is not tagged.
+The run record is ``runs/2026-12-27-release-1.2.rst``.
+
+Release 1.1 (not tagged)
+========================
+
+Release 1.1 was not tagged: its release run was stopped in the ECO stage, and
+release 1.2 takes its function into the RTL.
+Its ECO stage and patch run at commit 2df8a7e.
 
 Release 1.1 adds block error counting to the path monitor: with
 ``BLOCK_COUNT`` (``PM_CONTROL`` bit 0) at 1, the B3 and REI-P counters count

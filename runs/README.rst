@@ -522,6 +522,88 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 0
      - as release 1.0.1
      -
+   * - release 1.2, partition with the lane mends, sign-off ``--record``
+     - 649bb75
+     - hpt_lane
+     - routed, ECO stage, sign-off: SIGNOFF PASS (28 passed)
+     - -20.8 ps / -183.7 ps after detailed route; +4.2 ps in sign-off
+     - met
+     - +10.0 ps (FF)
+     - 0
+     - 0; DRC pass
+     - 28,339 synthesized, 33,578 final
+     - 54.0% placed
+   * - release 1.2, top on the new partition views, first sign-off
+     - 649bb75
+     - hpt_top
+     - routed and ECO stage; sign-off stopped after ``electrical`` failed
+       (five output nets at 341 to 465 ps)
+     - -47.3 ps / -69.5 ps after detailed route; met after the ECO stage
+     - met
+     - met
+     - 0
+     - 0
+     - 16,679 synthesized, 20,792 final
+     - 52.1% placed
+   * - release 1.2, wire stage, first trial (rows at the load)
+     - uncommitted
+     - hpt_top
+     - stopped in detailed route: 12,391 violations after the first pass
+     -
+     -
+     -
+     -
+     - 12,391
+     -
+     -
+   * - release 1.2, wire stage, channel rows, no repeater
+     - uncommitted
+     - hpt_top
+     - to GDS; two nets left at 327 and 349 ps on the flow's extraction
+     - met
+     - met
+     -
+     - 0
+     - 0
+     - 20,799 final
+     -
+   * - release 1.2, wire stage with repeaters, first sign-off
+     - uncommitted
+     - hpt_top
+     - sign-off stopped after ``parasitics``, ``routing`` and ``lvs`` failed:
+       the seven nets from the drivers to the new repeaters had no guides
+       and were not routed
+     - met
+     - met
+     -
+     - 0
+     - 0
+     - 20,799 final
+     -
+   * - release 1.2, wire stage of commit a233fc8, sign-off ``--record``
+     - a233fc8
+     - hpt_top
+     - sign-off stopped after ``electrical`` (one repeater input at 439 ps)
+       and ``slack`` (one hold path at -0.3 ps at FF) failed
+     - met
+     - met
+     - -0.3 ps (FF)
+     - 0
+     - 0
+     - 20,799 final
+     -
+   * - release 1.2, wire and hold swap stages, sign-off ``--record``
+     - f850c3b
+     - hpt_top
+     - sign-off: 28 passed, ``levels`` failed (the partition's GDS written
+       again after its run)
+     - +20.9 ps in sign-off
+     - met
+     - +7.2 ps (FF)
+     - 0
+     - 0; DRC pass
+     - 16,679 synthesized, 20,799 final
+     - 52.1% placed
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -592,3 +674,7 @@ Records of the runs that decided something:
   which reproduced release 1.0.1 and passed its release bars, and was stopped
   in the ECO stage because the whole target outlasts a working session on a
   slower machine.
+- ``2026-12-27-release-1.2.rst``: release 1.2, the H3 byte after a decrement
+  and the framer after a lane reset mended in the partition, block error
+  counting in the RTL, both levels laid out again, and the wire stage that
+  took the top's partition output nets off M2 and M3.

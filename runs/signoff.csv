@@ -16,19 +16,19 @@ hpt_lane,timed_endpoints,28512
 hpt_lane,wire_length_um,249295
 hpt_top,bench_cycles,38789
 hpt_top,bench_line_gbps,39.816
-hpt_top,cell_area_um2,3029.59
-hpt_top,core_area_um2,101411
-hpt_top,die_area_um2,104364
+hpt_top,cell_area_um2,2985.15
+hpt_top,core_area_um2,101617
+hpt_top,die_area_um2,104568
 hpt_top,excepted_endpoints,188
 hpt_top,exceptions,28
-hpt_top,hold_slack_ns,0.008542
+hpt_top,hold_slack_ns,0.007226
 hpt_top,max_delays_ns,0.6
 hpt_top,period_ns,0.941
-hpt_top,power_mw,202.236
-hpt_top,setup_slack_ns,0.015451
-hpt_top,synth_cells,16516
-hpt_top,timed_endpoints,17406
-hpt_top,wire_length_um,415201
+hpt_top,power_mw,67.0752
+hpt_top,setup_slack_ns,0.020865
+hpt_top,synth_cells,16659
+hpt_top,timed_endpoints,17414
+hpt_top,wire_length_um,412507
 hpt_top_eco,bench_cycles,38789
 hpt_top_eco,bench_line_gbps,39.816
 hpt_top_eco,cell_area_um2,3069.03
