@@ -33,8 +33,8 @@ the channel on the long ones.
 The ECO stage's reroute had left five partition output nets over the
 320 ps limit on M2 and M3.
 A stage after it, ``flow/hold_swap.tcl``, swaps the first LVT or SLVT cell of
-a data path with under 3 ps of hold to its RVT twin in place; after this
-build's reroute it swapped one buffer.
+a data path with under 6 ps of hold to its RVT twin in place; after this
+build's reroute it swapped one register of the output stage.
 
 On the build of commit f850c3b the partition's ``signoff run --record``
 gave SIGNOFF PASS with 28 checks passed, and the top's gave 28 passed and one

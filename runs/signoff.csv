@@ -24,7 +24,7 @@ hpt_top,exceptions,28
 hpt_top,hold_slack_ns,0.007226
 hpt_top,max_delays_ns,0.6
 hpt_top,period_ns,0.941
-hpt_top,power_mw,67.0752
+hpt_top,power_mw,200.107
 hpt_top,setup_slack_ns,0.020865
 hpt_top,synth_cells,16659
 hpt_top,timed_endpoints,17414
