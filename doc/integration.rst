@@ -59,7 +59,8 @@ The west and east edges carry no pins.
 Release 1.0 (commit c085eb6) is signed off: ``make signoff`` from a clean
 checkout of that commit passed at both levels, with every own check.
 Release 1.2 lays out both levels again from the RTL, which holds block error
-counting in the top and two mends of the partition.
+counting in the top and two mends of the partition, and is signed off by
+its own release run (tag ``v1.2``).
 The pin order and the floorplan rules above are unchanged; the partition
 core is 86.4 by 103.68 um and the top core 456.19 by 222.75 um.
 The measured figures below are those of release 1.0.

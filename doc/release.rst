@@ -2,8 +2,8 @@
 Release notes
 =============
 
-Release 1.2 (not yet tagged)
-============================
+Release 1.2 (tag ``v1.2``)
+==========================
 
 Release 1.2 lays out both levels again from the RTL, which now holds block
 error counting in the top and two mends of the partition.
@@ -36,20 +36,21 @@ A stage after it, ``flow/hold_swap.tcl``, swaps the first LVT or SLVT cell of
 a data path with under 6 ps of hold to its RVT twin in place; after this
 build's reroute it swapped one register of the output stage.
 
-On the build of commit f850c3b the partition's ``signoff run --record``
-gave SIGNOFF PASS with 28 checks passed, and the top's gave 28 passed and one
-failed, ``levels``: the partition's GDS was written again, from the same
-database and with new date records, after the partition's run, so no run of
-the partition has judged it.
-That item stands in ``signoff/pending`` until both runs are repeated.
-The project's own checks pass on both levels: flat timing (+16.8 ps setup,
-+4.4 ps hold at FF), the Gray buses, the clock tree (core_clk 468.2 to
-528.3 ps, 60.1 ps of skew), the latency, the scan shift and four-state
-simulations and the floorplan check.
-
-The release run, ``make signoff`` from a clean checkout, has not been run
-for release 1.2, so the release is not tagged.
-The run record is ``runs/2026-12-27-release-1.2.rst``.
+The release run, ``make signoff`` on a fresh clone with an empty build
+folder, built both levels to GDS and gave SIGNOFF PASS at both levels with
+the release bars (29 checks passed at the partition and 30 at the top), and
+every own check passed: flat timing (+16.8 ps setup, +4.4 ps hold at FF),
+the Gray buses (83.9 to 133.5 ps, at most 49.7 ps of spread), the clock
+tree (core_clk 468.2 to 528.3 ps, 60.1 ps of skew), the latency (7 cycles
+in every lane), the scan shift and four-state simulations and the
+floorplan check.
+Its flow stages ran at commit 8439aee and its checks at commit 2f3f9e5,
+which changes only run records, and its databases are identical to those
+of the build of commit f850c3b.
+The top's power with the eight partitions is 200.1 mW at TT (an estimate,
+since the memory views are typical only).
+The run records are ``runs/2026-12-27-release-1.2.rst`` and
+``runs/2026-12-28-release-run-1.2.rst``.
 
 Release 1.1 (not tagged)
 ========================

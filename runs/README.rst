@@ -604,6 +604,30 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 0; DRC pass
      - 16,679 synthesized, 20,799 final
      - 52.1% placed
+   * - release 1.2, both sign-off runs repeated on one GDS, ``--record``
+     - f850c3b
+     - both
+     - partition SIGNOFF PASS (28 passed); top 28 passed, ``levels`` failed
+       only on its stale pending row, which was removed
+     - +4.2 ps, +20.9 ps in sign-off
+     - met
+     - +10.0 ps, +7.2 ps (FF)
+     - 0
+     - 0; DRC pass
+     - as the row above
+     -
+   * - release 1.2, release run (``make signoff``, fresh clone)
+     - 8439aee, 2f3f9e5
+     - both
+     - GDS and sign-off with the release bars: SIGNOFF PASS at both levels
+       (29 and 30 passed), every own check passed
+     - +4.2 ps, +20.9 ps in sign-off
+     - met
+     - +10.0 ps, +7.2 ps (FF)
+     - 0
+     - 0; DRC pass
+     - identical databases to commit f850c3b
+     -
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -678,3 +702,5 @@ Records of the runs that decided something:
   and the framer after a lane reset mended in the partition, block error
   counting in the RTL, both levels laid out again, and the wire stage that
   took the top's partition output nets off M2 and M3.
+- ``2026-12-28-release-run-1.2.rst``: release 1.2, both sign-off runs
+  repeated on one GDS, and its release run.

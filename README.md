@@ -31,17 +31,17 @@ columns of the bank region between its twelve memories, the ring node (cyan)
 at the north end and the output stage (green) along the mapper pins.
 `make pictures` draws both levels from their final databases.
 
-**Status: release 1.2, not signed off at the top: `levels` is open.** Release 1.2 holds block error
+**Status: release 1.2 (tag `v1.2`), signed off at both levels.** Release 1.2 holds block error
 counting (`PM_CONTROL`, in `doc/interface.rst`) in the RTL and mends two
 faults of the partition: the SPE byte that the H3 byte carries after a
 decrement is marked as J1 or path overhead where the pointer puts it, and
 the framer takes no match from words of its lane reset or synchronizer
-cycles. Both levels were laid out again from synthesis on the flow of
-commit f850c3b, and judged on that build:
-`signoff run signoff/hpt_lane.toml --record` gave SIGNOFF PASS (28 passed)
-and `signoff run signoff/hpt_top.toml --record` gave SIGNOFF FAIL with 28 checks passed and one failed, `levels`: the partition's GDS was written again, from the same database and with new date records, after the partition's sign-off run, so no run of the partition has judged that GDS. That item stands in `signoff/pending` until both runs are repeated (`runs/2026-12-27-release-1.2.rst`). The release
-run, `make signoff` from a clean checkout of the final commit, has not been
-run for release 1.2, so it carries no tag yet.
+cycles. Both levels were laid out again from synthesis. The release run,
+`make signoff` on a fresh clone with an empty build folder, built both
+levels to GDS (its flow stages ran at commit 8439aee, and its checks at
+commit 2f3f9e5, which changes only run records) and gave SIGNOFF PASS at both levels with the release bars
+(`signoff run --release`: 29 checks passed at the partition, 30 at the top)
+and passed every own check (`runs/2026-12-28-release-run-1.2.rst`).
 The release note is `doc/release.rst`.
 
 The partition core is 86.4 um by 103.68 um with every pin on the edge that faces
@@ -53,7 +53,7 @@ channel (`flow/wires.tcl`), where the ECO stage's reroute had left five of
 them over the 320 ps slew limit on M2 and M3; a hold path that this reroute
 left 0.3 ps short is mended by a swap to RVT in place (`flow/hold_swap.tcl`).
 
-Release 1.0.1 (tag `v1.0.1`) is the last tagged release. Release 1.1 placed
+Release 1.0.1 (tag `v1.0.1`) is the tagged release before it. Release 1.1 placed
 block error counting as an ECO on the routed top of release 1.0.1 and passed
 `signoff run --release` on the ECO database, but its release run was stopped
 unfinished and it was not tagged. Its ECO stage, patch and sign-off
@@ -64,10 +64,10 @@ run at commit 2df8a7e (`make eco-final`, `make eco-own-checks`).
 ## Targets and results
 
 At the slow corner (SS 0.63 V 100 C) with 5% OCV and the specification's
-uncertainties unless a corner is named. Figures come from the sign-off runs
-of release 1.2 on the build described above: `signoff run --record` of each
-level and the project's own scripts on those runs and databases; the checks
-across the hierarchy read both runs. Figures that rest on the typical-only
+uncertainties unless a corner is named. Figures come from the release run of
+release 1.2: `signoff run --release` of each level and the project's own
+scripts on those runs and databases; the checks across the hierarchy read
+both runs. Figures that rest on the typical-only
 SRAM views are estimates.
 
 | target | limit | hpt_lane | hpt_top | source |
@@ -90,7 +90,7 @@ SRAM views are estimates.
 | core_clk insertion and skew | 595 ps, 100 ps across both levels | registers 35.0 ps apart inside (477.7 to 526.7 ps across the eight) | 468.2 to 528.3 ps across both levels, 60.1 ps of skew | `scripts/clock_tree.tcl`; sign-off `clocks` |
 | lane clock insertion and skew | 350 ps, 80 ps | 17.3 ps of skew at most | 183.3 to 232.3 ps, at most 17.3 ps of skew | `scripts/clock_tree.tcl` |
 | static IR drop | 1.0% / 2.0% of the 3% | 0.50% VDD, 0.36% VSS | 1.16% VDD, 0.68% VSS | sign-off `ir` |
-| power, workload | | 16.63 mW | 67.1 mW at TT for the top's own logic and memories (estimate); the partitions' share was not counted, since `levels` failed | sign-off `power` |
+| power, workload | | 16.63 mW | 200.1 mW at TT with the eight partitions (estimate: the memory views are typical only) | sign-off `power` |
 | throughput (`bench_line_gbps`) | at least 39.8 Gb/s | 39.816 | 39.816 | `test=workload` |
 | coverage, lines / branches | 90% | 99.7% / 97.3% | 99.8% / 98.4% | sign-off `coverage` |
 | mutants, all / control | 26 of 30, 14 of 20 | 30, 18 | 27, 16 | sign-off `mutants` |
@@ -127,17 +127,8 @@ partition is routed.
 
 ## Open
 
-`signoff/pending` holds one row, `hpt_top:levels` (above). These are open
-work, margins and weaknesses worth knowing.
+`signoff/pending` is empty. These are margins and weaknesses worth knowing.
 
-- Release 1.2 has not had its release run, `make signoff` from a clean
-  checkout of the final commit, so it is not tagged. A clone of commit
-  649bb75 reproduced the partition's final database and the top's routed
-  and ECO databases of this build byte for byte before it was stopped for
-  the wire stage.
-- The top's power in `runs/signoff.csv` (67.1 mW) leaves out the
-  partitions, because `levels` failed; it is recorded again with the
-  repeated runs.
 - The partition's setup margin is +4.2 ps, on the core reset into a clock
   gate's enable.
 - The wire stage gives two-pin nets over the 300 ps target straight guides
@@ -155,6 +146,7 @@ work, margins and weaknesses worth knowing.
   `map_spe`.
 - Mutants: 2 of 20 control mutants survive at the partition, and 3 of 30 and 4 of 20
   at the top, within the limits (sign-off `mutants` notes).
-- The hand-off views: `make views` builds all 24 and the manifest from the
-  sign-off runs' databases; they were not written for release 1.2 in this
-  session.
+- The hand-off views of release 1.2 were written by `make views` from the
+  build of commit f850c3b and its `--record` sign-off runs, whose databases
+  the release run matched byte for byte; they are build products and are
+  not committed.
