@@ -23,9 +23,10 @@ memory views are typical only); every other figure of the top was unchanged.
 Release run
 -----------
 
-``make signoff`` then ran on a fresh clone with an empty build folder.
-The flow stages ran from 02:55 to 05:42 UTC on 2026-12-28 on a clone of
-commit 8439aee, beside the two sign-off runs above; the clone was then
+The release run used a fresh clone with an empty build folder.
+``make final-hpt_lane final-hpt_top`` built both levels from synthesis to
+GDS from 02:55 to 05:42 UTC on 2026-12-28 on a clone of commit 8439aee,
+beside the two sign-off runs above; the clone was then
 brought to commit 2f3f9e5, which changes only ``runs/signoff.csv``,
 ``signoff/pending`` and the release note, and ``make signoff`` was started
 there.

@@ -38,8 +38,9 @@ decrement is marked as J1 or path overhead where the pointer puts it, and
 the framer takes no match from words of its lane reset or synchronizer
 cycles. Both levels were laid out again from synthesis. The release run,
 `make signoff` on a fresh clone with an empty build folder, built both
-levels to GDS (its flow stages ran at commit 8439aee, and its checks at
-commit 2f3f9e5, which changes only run records) and gave SIGNOFF PASS at both levels with the release bars
+levels to GDS (`make final-hpt_lane final-hpt_top` at commit 8439aee, then
+`make signoff` at commit 2f3f9e5, which changes only run records and found
+every stage up to date) and gave SIGNOFF PASS at both levels with the release bars
 (`signoff run --release`: 29 checks passed at the partition, 30 at the top)
 and passed every own check (`runs/2026-12-28-release-run-1.2.rst`).
 The release note is `doc/release.rst`.
