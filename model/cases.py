@@ -534,11 +534,24 @@ def monitor_case():
         case.monitor_writes.append((channel, 2, path))
         case.monitor_writes.append((channel, 3, counters))
         checks.append((channel, (2, 3)))
+    # decrement burst on the channels at pointer 522 that no check above uses
+    # the G1 byte then rides in H3, one column after the channel's H2, while the partition still
+    # offers its pointer events one every five or six cycles. From about local channel 20 on, a
+    # channel holds both events at once and offers them back to back to its bank.
+    burst = [local for local in range(96) if not 5 <= local <= 10 and not 40 <= local <= 55]
+    for lane in range(8):
+        for local in burst:
+            case.h1h2[(1, channel_of(lane, local))] = dec_word(522)
     false_frame_starts(case)
     case.build()
     for channel, selects in checks:
         for select in selects:
             case.add_monitor_check(channel, select)
+
+    # path state of every burst channel of partition 4 after the burst: the C2 count and the
+    # RDI candidate and count that the G1 event wrote just ahead of the pointer event
+    for local in burst:
+        case.add_monitor_check(channel_of(4, local), 2, byte_mask(2), at=(1, 3, 2000))
     common_status_checks(case)
     return case
 
