@@ -59,6 +59,40 @@ simulation.
      - 2.3 s (commit 937d100, three at a time)
      - 6.8 s
 
+Sign-off with the new run
+-------------------------
+
+Both levels were built again into an empty build folder with ``make
+final-hpt_lane final-hpt_top`` from 17:06 to 19:39 UTC, at commit 09849c6,
+whose flow inputs commit c170c2b leaves as they are.
+The steps of ``make signoff`` then ran by hand on that build at commit
+c170c2b: the partition's ``signoff run --release`` from 19:17, beside the
+top's last stages, the top's from 20:25, and every own check::
+
+    SIGNOFF PASS hpt_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hpt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  bench        24 of 24 items passed, 564 s
+            note: the runs took 70 s in all; over 40 s makes gatesim and mutants slow
+    PASS  gatesim      24 of 24 items passed, 1031 s
+    PASS  mutants      2 of 2 items passed, 3062 s
+
+``record`` passed at both levels (17 figures each within 2% of
+``runs/signoff.csv``): setup +4.2 ps and +20.9 ps, hold +10.0 ps and +7.2 ps
+at FF, power 16.63 mW and 200.1 mW at TT, as in the release run.
+The mutation checks kept their counts (30 of 30 and 18 of 20 at the
+partition, 27 of 30 and 16 of 20 at the top).
+The own checks passed on the same build: check_floorplan at both levels,
+the 26 failure tests failed as expected, scan shift (24 and 204 chains),
+four-state (9 and 77 outputs), and across the hierarchy::
+
+    latency: 7 core cycles from the deskew output to the mapper pins in every partition
+    gray bus: all 16 buses within 600 ps and 150 ps of spread
+    clock tree: every clock within its insertion and skew limits
+    flat timing: func at slow, no negative slack in either level
+    flat timing: func at fast, no negative slack in either level
+    flat timing: shift at slow, no negative slack in either level
+    flat timing: shift at fast, no negative slack in either level
+
 Not checked
 -----------
 

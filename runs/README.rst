@@ -628,6 +628,18 @@ Rows from commit 559074f on have propagated clocks after the tree.
      - 0; DRC pass
      - identical databases to commit f850c3b
      -
+   * - monitor run with the decrement burst, both levels built again
+     - 09849c6, c170c2b
+     - both
+     - GDS and sign-off with the release bars: SIGNOFF PASS at both levels
+       (29 and 30 passed), every own check passed
+     - +4.2 ps, +20.9 ps in sign-off
+     - met
+     - +10.0 ps, +7.2 ps (FF)
+     - 0
+     - 0; DRC pass
+     - ``record`` within 2% of the release run at both levels
+     -
 
 The worst paths of the first placement of the partition all started at
 ``scan_en``, timed as a functional input with its fanout to every scan
@@ -704,3 +716,6 @@ Records of the runs that decided something:
   took the top's partition output nets off M2 and M3.
 - ``2026-12-28-release-run-1.2.rst``: release 1.2, both sign-off runs
   repeated on one GDS, and its release run.
+- ``2026-12-28-bank-hazard.rst``: the monitor bank's issue hazard on the
+  path state, which no run showed, the decrement burst of the monitor run
+  that shows it, and both levels built again and signed off with it.

@@ -44,6 +44,14 @@ every stage up to date) and gave SIGNOFF PASS at both levels with the release ba
 (`signoff run --release`: 29 checks passed at the partition, 30 at the top)
 and passed every own check (`runs/2026-12-28-release-run-1.2.rst`).
 The release note is `doc/release.rst`.
+After the release the monitor run gained a burst of pointer events in which
+each channel's G1 event and pointer event meet in its monitor bank, which
+shows the bank's issue hazard on the path state (`tb/README.rst`, Events of
+one channel in one bank). The RTL, constraints and flow are those of release
+1.2. At commit c170c2b both levels were built again into an empty build folder
+and `signoff run --release` passed at each (29 checks at the partition, 30 at
+the top, with `record` within 2% of the release run), as did every own check
+(`runs/2026-12-28-bank-hazard.rst`).
 
 The partition core is 86.4 um by 103.68 um with every pin on the edge that faces
 the top's central channel. The top puts the eight partitions in two rows of
@@ -145,6 +153,9 @@ partition is routed.
   that run stops at 20 failures first. Rows 4 to 8 of the path overhead,
   which a decrement from 87 to 435 puts in H3, are seen at no port but
   `map_spe`.
+- The monitor run reads the path state after its burst in one partition of
+  eight, and no run puts a pointer event ahead of a G1 or C2 event of one
+  channel in one bank.
 - Mutants: 2 of 20 control mutants survive at the partition, and 3 of 30 and 4 of 20
   at the top, within the limits (sign-off `mutants` notes).
 - The hand-off views of release 1.2 were written by `make views` from the
